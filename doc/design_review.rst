@@ -1,0 +1,182 @@
+HSR unit design review
+======================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: ordinary traffic, limits, errors, mode changes, and the area, pin,
+timing, clock and power budgets. Each finding below has the case that failed
+and the fix that the specification now carries. A second review, of the
+interfaces between the units, added S1 to S3.
+
+Bench runs are named by their ``+test=`` names. The other evidence is a run of
+the flow or of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Command ready crossed a register in the pipe and one in the top, a
+       four-cycle round trip, while the pipe's input held one command. With the
+       step unit busy, the second and third of three back-to-back primitives to
+       one pipe were sent while ready still read 1, and were lost. The visible
+       lists had the same loop, so the merge could take one pipe's entry three
+       times.
+     - high
+     - Credit flow on the command and visible-list interfaces, with a
+       four-entry FIFO at each receiving end.
+     - ``retest`` (back-to-back short primitives to one pipe, a visible-list
+       tail from one pipe), ``backpressure``
+   * - R2
+     - Segment flags were cleared at TILE_BEGIN and set at write-back, and
+       forwarding matched the address only. The last primitive of tile N set
+       segment 127's flag after tile N + 1 had cleared it, or was forwarded at
+       distance 2 into tile N + 1's first primitive. Under LESS that primitive
+       compared against 0.2 instead of a clear depth of 1.0, and all 8 pixels
+       failed. Within a tile a segment read at distance 3 saw its flag still
+       clear and was overwritten whole.
+     - high
+     - Flags kept for each tag bank and selected by the tile's bank bit, set
+       with the winner register and forwarded with the data. Forwarding matches
+       address and bank bit. The scanner starts after the tile's last write has
+       landed.
+     - ``retest`` (same segment at distances 1, 2 and 3, within a tile and
+       across a tile change)
+   * - R3
+     - TILE_END waited in the pipe's one-deep input until the last primitive had
+       finished (128 cycles), and the next TILE_BEGIN waited for that pipe. The
+       other seven pipes ran dry, about 900 pipe-cycles lost at every tile end.
+     - high
+     - TILE_BEGIN and TILE_END are commands in the pipe's FIFO. A pipe is free
+       for a new tile once its TILE_END has been sent, and the pipe waits inside
+       for a free tag bank.
+     - ``workload`` (throughput goal), ``tiles`` (tiles of unequal length)
+   * - R4
+     - A bank is scanned only after its last write and the scan takes 128
+       reads, so tiles of one full-tile primitive cannot reach 128 cycles a
+       primitive.
+     - medium
+     - The workload uses tiles of at least 8 full-tile primitives, and the
+       specification states the per-tile overhead.
+     - ``workload`` (FIGURE lines and the goal)
+   * - R5
+     - After a BIST run was started through the TAP, a 16-cycle ``rst_n`` pulse
+       cleared the ``clk``-side copy of the start toggle while the TCK side kept
+       1. Two cycles after release the difference read as a new start, and the
+       collars took all 8 macros while traffic resumed.
+     - high
+     - While ``rst_n`` is asserted the ``clk``-side copy loads the synchronized
+       start, so a core reset aborts a run and never starts one.
+     - ``mbist`` (``rst_n`` alone and ``trst_n`` alone during a run, then
+       traffic)
+   * - R6
+     - Base 0xF80 with a 256-byte stride and record 0 gave ARADDR 0xF80 with
+       ARLEN 7, which crosses 0x1000. Base 0x010 with a 32-byte stride gave an
+       unaligned beat and lost half the record.
+     - medium
+     - CONFIG carries a 256-byte aligned base. A base with nonzero low bits
+       drops the CONFIG and sets a sticky bit.
+     - ``limits`` (base near a 4 KB boundary, unaligned base), with the bench's
+       AXI check against 4 KB crossings active in every run
+   * - R7
+     - With ``rst_n`` falling between edges k and k + 1, the synchronizer and
+       the synchronous reset cleared ``axi_arvalid`` only at edge k + 3, while
+       AXI wants ARVALID low throughout reset.
+     - medium
+     - ``prim_ready``, ``axi_arvalid``, ``axi_rready`` and ``disp_valid`` are
+       ANDed with the raw ``rst_n``, so they go low in the cycle it falls.
+     - ``reset`` (outputs low in the first cycle of reset)
+   * - R8
+     - A registered ``scan_en`` in the pipe changed one edge late, so at-speed
+       capture shifted at both launch and capture. Registered IJTAG controls and
+       data put 25 free-running TCK registers in the TDI to TDO path, so no
+       Shift-DR length gave a defined result.
+     - high
+     - Only ``cmd_*`` and ``vis_*`` are registered at the pipe boundary. Scan,
+       test and IJTAG ports are buffered only.
+     - scan shift simulation, ``mbist`` and ``tap`` on the final netlist
+   * - R9
+     - 16 VDD bumps on about 410 x 205 um carry 96 mW of macros alone, about
+       6 mW a bump, 1.5 times the current behind a drop of 2.7% with point
+       sources and 1.3% with pad footprints at a 50 um rail pitch. Both exceed
+       the 1.8% left to the top by the first split.
+     - high
+     - Split of 2.0% to the top and 0.4% to the pipe. Sources are the pad
+       footprints on the M9 straps at the bump positions, with wide M8 and M9
+       straps and an IR estimate at the top's first floorplan.
+     - sign-off ir at both levels and their sum, top floorplan run
+   * - R10
+     - M4 and M6 in an 8 um strip give about 290 east-west tracks, against about
+       340 nets at the cut between pipe columns 0 and 1. Sizing the strip from
+       the top's synthesis later widens the pipe by 0.5 um for each um of
+       strip.
+     - high
+     - Strip height from the track count, pipe width and height derived and
+       frozen before the pipe is hardened, top cells in placement regions
+       sized for 54% and the rest of the strip a routing channel.
+     - top global route (overflow)
+   * - R11
+     - The macro's Liberty gives 1.345 pJ on each edge of ``rclk`` and
+       ``wclk``, 5.4 mW at 1 GHz, and sign-off adds the 1.5 mW of the
+       specification to it, so each macro counted about 7 mW in both IR checks.
+     - high
+     - The flow and sign-off read a copy of the macro Liberty made at build time
+       without power tables, timing unchanged.
+     - sign-off power at both levels (macro instances at 1.5 mW)
+   * - R12
+     - A core sized on DFFHQNx1 (0.2916 um2) gains 0.0729 um2 a flop at the
+       SDFHx1 swap. With about 2,900 pipe flops, 54.4% became 58.2% before taps
+       and repair.
+     - medium
+     - The floorplan is sized with every flop at SDFHx1 area.
+     - CI floorplan check, pipe floorplan run
+   * - R13
+     - Power averaged over a whole 2,600-cycle run includes reset, fill and
+       drain, about 79% of the full-overdraw power, so a passing 2.4% becomes
+       3.8% at 1.25 times the real power.
+     - medium
+     - The workload prints ``workload_start_ns`` and ``workload_end_ns``, and
+       the locked limits average power over that window.
+     - ``workload``, sign-off power with the window
+   * - R14
+     - At 4 lanes a full-tile primitive takes 256 cycles, against the locked
+       128.5.
+     - medium
+     - The goal is written for 8 lanes and is re-derived as 128 x 8 / LANES if
+       the first synthesis sets fewer.
+     - none while LANES is 8, pipe synthesis run
+   * - R15
+     - Pass-type 0 meant an empty pixel, so a primitive sent with pass-type 0
+       was never listed.
+     - low
+     - Tag bit 15 is a covered bit, and the 5 pass-type bits are carried for
+       the shader only.
+     - ``random`` (pass-type 0 primitives)
+   * - S1
+     - A tile's parameters were fetched with the previous tile's base and first
+       record. The fetcher's context moved on only when the end marker left it,
+       so a short tile after a long one on the same pipe, with 100 cycles of
+       read latency, was fetched with the old context.
+     - high
+     - The fetcher moves to the pipe's next context as soon as the tile's last
+       index has taken its address, or its empty beat has been queued. Each
+       outstanding burst carries its tile id, index and end flag.
+     - ``tiles``
+   * - S2
+     - A reused tile id mixed two passes at dispatch.
+     - high
+     - A TILE_BEGIN whose id matches an ended tile still draining waits until
+       that tile's end marker has left the fetcher. One whose id matches a live
+       tile is dropped as an error.
+     - ``tiles``, ``limits`` (TILE_BEGIN for a live tile)
+   * - S3
+     - Production test missed the macros' write masks and the functional legs of
+       the collar muxes.
+     - medium
+     - The March test adds masked writes with read-back. Each SRAM wrapper XORs
+       the macro's inputs, taken after the mux, into 8 flops on the scan chain.
+     - ``mbist`` (masked element), scan shift simulation

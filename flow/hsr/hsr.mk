@@ -1,0 +1,79 @@
+# TOP LEVEL STAGES
+TOP_BUILD := build/hsr
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_THREADS ?= $(or $(THREADS),8)
+# The pipe's views go by absolute path, so make takes them as they stand and
+# never runs the pipe's own rules from a top target. make pipe-views renews them.
+TOP_PIPE_VIEWS ?= $(CURDIR)/build/hsr_pipe/views
+TOP_PIPE_LEF ?= $(TOP_PIPE_VIEWS)/hsr_pipe.lef
+TOP_PIPE_LIB ?= $(TOP_PIPE_VIEWS)/hsr_pipe_ss.lib
+TOP_PIPE_CHAINS ?= $(TOP_PIPE_VIEWS)/hsr_pipe_chains.txt
+TOP_ORFS_RESULTS := $(TOP_BUILD)/orfs/results/asap7/hsr/base
+TOP_MODES := flow func shift capture mbist
+TOP_SDC := flow/sdc/hsr.sdc $(foreach mode,$(TOP_MODES),flow/sdc/hsr_$(mode).sdc)
+TOP_RTL := $(filter-out rtl/hsr_pipe.sv,$(wildcard rtl/*.sv))
+
+TOP_ENV = TOP_PIPE_LEF=$(TOP_PIPE_LEF) TOP_PIPE_LIB=$(TOP_PIPE_LIB) TOP_PIPE_CHAINS=$(TOP_PIPE_CHAINS) \
+          TOP_REPORTS=$(TOP_REPORTS) THREADS=$(TOP_THREADS)
+TOP_OPENROAD = openroad -no_splash -exit
+TOP_LIBS = flow/scripts/top_libs.tcl flow/hsr/settings.tcl $(TOP_PIPE_LEF) $(TOP_PIPE_LIB)
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-groute top-timing top-check top-image top-clean
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-place: $(TOP_BUILD)/4_place.odb
+top-groute: $(TOP_BUILD)/5_groute.odb
+top-image: $(TOP_REPORTS)/place.png
+
+flow/hsr/pins.txt: flow/hsr/make_pins.tcl
+	tclsh $< $@
+
+# The platform sets DONT_USE_CELLS itself, so the list is repeated here with
+# DFFHQx4 added: it has no scan twin, and DFFHQN is swapped for SDFH later.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+$(TOP_BUILD)/1_synth.v: flow/hsr/config.mk $(TOP_RTL) $(TOP_SDC) $(TOP_PIPE_LEF) $(TOP_PIPE_LIB)
+	mkdir -p $(TOP_REPORTS)
+	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/hsr/config.mk \
+	    WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs TOP_PIPE_LEF=$(TOP_PIPE_LEF) \
+	    TOP_PIPE_LIB=$(TOP_PIPE_LIB) NUM_CORES=$(TOP_THREADS) \
+	    DONT_USE_CELLS="$(TOP_DONT_USE)" synth
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(TOP_BUILD)/orfs/reports/asap7/hsr/base/synth_stat.txt $(TOP_REPORTS)/synth_stat.txt
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/scripts/top_floorplan.tcl flow/hsr/pins.txt $(TOP_LIBS)
+	$(TOP_ENV) TOP_NETLIST=$< TOP_OUT=$@ \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/2_floorplan.log flow/scripts/top_floorplan.tcl
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/top_pdn.tcl $(TOP_LIBS)
+	$(TOP_ENV) TOP_DB=$< TOP_OUT=$@ \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/3_pdn.log flow/scripts/top_pdn.tcl
+
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/scripts/top_place.tcl flow/scripts/top_scan_swap.tcl \
+                          flow/scripts/top_scan_stitch.tcl $(TOP_SDC) $(TOP_PIPE_CHAINS) $(TOP_LIBS)
+	$(TOP_ENV) TOP_DB=$< TOP_OUT=$@ TOP_SDC=flow/sdc/hsr_flow.sdc TOP_CHAINS=$(TOP_BUILD)/scan_chains.txt \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/4_place.log flow/scripts/top_place.tcl
+
+# The first global route only measures the strip's overflow. Clocks are still
+# ideal, so nothing after it builds on this database.
+$(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/4_place.odb flow/scripts/top_groute.tcl $(TOP_LIBS)
+	$(TOP_ENV) TOP_DB=$< TOP_OUT=$@ \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/5_groute.log flow/scripts/top_groute.tcl
+
+# Placed timing at SS, one session a mode.
+top-timing: $(TOP_BUILD)/4_place.odb
+	for mode in $(TOP_MODES); do \
+	    $(TOP_ENV) TOP_DB=$< TOP_MODE=$$mode \
+	        $(TOP_OPENROAD) -log $(TOP_BUILD)/timing_$$mode.log flow/scripts/top_timing.tcl || exit 1; \
+	done
+
+top-check: $(TOP_BUILD)/4_place.odb
+	CHECK_LEVEL=hsr CHECK_DB=$< CHECK_NETLIST=$(TOP_BUILD)/1_synth.v CHECK_SETTINGS=flow/hsr/settings.tcl \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+$(TOP_REPORTS)/place.png: $(TOP_BUILD)/4_place.odb flow/scripts/top_image.tcl
+	TOP_DB=$< TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/scripts/top_image.tcl
+
+top-clean:
+	rm -rf $(TOP_BUILD)

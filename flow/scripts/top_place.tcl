@@ -1,0 +1,77 @@
+read_db $::env(TOP_DB)
+source [file dirname [info script]]/top_libs.tcl
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set reports $::env(TOP_REPORTS)
+file mkdir $reports
+
+source [file dirname [info script]]/top_scan_swap.tcl
+
+# CELL BAND
+# Synthesized cells belong in the band under the routing channel. Global
+# placement keeps to the band only loosely, and the legalizer treats the
+# channel's soft blockage as free rows, so cells found in the channel are put
+# back on the band's top row before each legalization. Cells that repair adds
+# later may stay in the channel.
+set block [ord::get_db_block]
+set channel [[lindex [$block getBlockages] 0] getBBox]
+set synthesized {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] ne "FIRM"} {
+        lappend synthesized [$inst getName]
+    }
+}
+proc keep_in_band {} {
+    global block synthesized channel
+    set moved 0
+    foreach name $synthesized {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        if {[$box yMax] > [$channel yMin] && [$box yMin] < [$channel yMax]} {
+            $inst setLocation [$box xMin] [expr {[$channel yMin] - [$box getDY]}]
+            incr moved
+        }
+    }
+    puts "keep_in_band: $moved synthesized cells moved out of the routing channel"
+    return $moved
+}
+
+# GLOBAL PLACEMENT
+# The band is sized for 54%. A target of 65% leaves room for the buffers that
+# timing-driven placement adds.
+global_placement -timing_driven -routability_driven -density $place_density
+
+source [file dirname [info script]]/top_scan_stitch.tcl
+
+# PORT BUFFERS AND REPAIR
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+keep_in_band
+detailed_placement
+for {set pass 0} {$pass < 3 && [keep_in_band]} {incr pass} {
+    detailed_placement
+}
+if {[keep_in_band]} {
+    error "top_place: synthesized cells remain in the routing channel after legalization"
+}
+optimize_mirroring
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $reports/place_$net.rpt
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+
+write_db $::env(TOP_OUT)

@@ -1,0 +1,144 @@
+# MODE
+# The mode files set sdc_mode. Read alone, this file takes the mode that
+# sign-off passes, or else the flow's own set, which leaves scan_en and
+# test_mode free.
+if {![info exists sdc_mode]} {
+    if {[info exists ::SIGNOFF_MODE]} {
+        set sdc_mode $::SIGNOFF_MODE
+    } elseif {[info exists ::env(SIGNOFF_MODE)]} {
+        set sdc_mode $::env(SIGNOFF_MODE)
+    } else {
+        set sdc_mode flow
+    }
+}
+if {$sdc_mode ni {func shift capture mbist flow}} {
+    error "hsr.sdc: unknown mode '$sdc_mode'"
+}
+
+# CLOCKS
+if {$sdc_mode eq "shift"} {
+    set clk_period 10000
+} else {
+    set clk_period 1000
+}
+set tck_period 20000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name tck -period $tck_period [get_ports tck]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# OCV
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register file macro has only a typical view, so its delays get 10% either way.
+# At this level it is loaded only for flat timing with the pipe netlists.
+set regfile [get_lib_cells -quiet */fakeregfile_128x64]
+if {[llength $regfile]} {
+    set_timing_derate -early -cell_delay 0.90 $regfile
+    set_timing_derate -late -cell_delay 1.10 $regfile
+}
+
+# TEST MODE CASE ANALYSIS
+switch $sdc_mode {
+    func -
+    mbist {
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    shift {
+        set_case_analysis 1 [get_ports scan_en]
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    capture {
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 1 [get_ports test_mode]
+    }
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set tck_outside [at_mean_arrival tck]
+
+proc port_budget {outside budget patterns} {
+    set inputs [get_ports -filter "direction == input" $patterns]
+    set outputs [get_ports -filter "direction == output" $patterns]
+    if {[llength $inputs]} {
+        set_input_delay {*}$outside -max $budget $inputs
+        set_input_delay {*}$outside -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$outside -max $budget $outputs
+        set_output_delay {*}$outside -min 0 $outputs
+    }
+}
+
+# primitive stream, AXI read, dispatch
+port_budget $clk_outside 450 prim_*
+port_budget $clk_outside 500 axi_*
+port_budget $clk_outside 400 disp_*
+
+# scan ports and test controls, 40% of the shift period
+port_budget $clk_outside [expr {0.4 * 10000}] {scan_* test_mode}
+
+# TAP, 40% of the TCK period
+port_budget $tck_outside [expr {0.4 * $tck_period}] {tms tdi tdo}
+
+# resets
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+set_input_delay {*}$tck_outside 0 [get_ports trst_n]
+
+# SCAN PORT EXCEPTIONS
+# Scan data moves through the ports only in shift, at 10 ns. At 1 GHz, with
+# scan_en held at 0, nothing from scan_in is captured and scan_out is not
+# observed until the next shift, so setup is checked over ten clk cycles and
+# hold stays on the launching edge.
+if {$sdc_mode ne "shift"} {
+    set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
+    set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
+    set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+    set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+}
+
+# The flow leaves scan_en and test_mode free so shift paths get hold repair.
+# They change only between shift and capture, with dead cycles around the
+# change, so their setup too is checked over ten clk cycles.
+if {$sdc_mode eq "flow"} {
+    set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+    set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+}
+
+# RESET EXCEPTIONS
+# rst_n is asynchronous to clk. It enters through the reset synchronizer, and in
+# test_mode through its bypass to every synchronous reset, where the tester
+# holds it for many cycles. Bound it to one clk cycle and drop its hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# The raw rst_n gates prim_ready, axi_arvalid, axi_rready and disp_valid so they
+# fall in the cycle reset is asserted. The fabric must see them low at its next
+# edge, so the gate path and the output budget together fit in one clk cycle.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_ports {prim_ready axi_arvalid axi_rready disp_valid}]
+
+# trst_n resets the TAP asynchronously. Its release must reach every TAP flop
+# within half a TCK period, before the next rising edge of tck.
+set_max_delay [expr {$tck_period / 2}] -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# CLOCK CROSSINGS
+# The sticky status bits cross to tck through two-flop synchronizers and hold
+# their value once set. Bound the crossing to one clk period so a bit settles
+# before the synchronizer's second stage samples it, and drop its hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

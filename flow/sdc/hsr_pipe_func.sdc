@@ -1,0 +1,2 @@
+set sdc_mode func
+source flow/sdc/hsr_pipe.sdc

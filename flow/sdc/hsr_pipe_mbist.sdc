@@ -1,0 +1,2 @@
+set sdc_mode mbist
+source flow/sdc/hsr_pipe.sdc

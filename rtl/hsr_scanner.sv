@@ -1,0 +1,330 @@
+// Scanner: turns a finished tag bank into the tile's visible list.
+module hsr_scanner
+  import hsr_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // TILE DONE
+  input  logic                          tile_done,
+  input  logic                          tile_done_bank,
+
+  // SEGMENT FLAGS
+  input  logic [256*(8/LANES)-1:0]      segment_flags,
+  output logic                          flag_clear,
+  output logic                          flag_clear_bank,
+
+  // TAG BANK RELEASE
+  output logic                          bank_release,
+  output logic                          bank_release_id,
+
+  // TAG READ
+  output logic                          scan_read,
+  output logic                          scan_read_bank,
+  output logic [6:0]                    scan_read_addr,
+  input  logic [7:0]                    scan_covered,
+  input  logic [7:0][9:0]               scan_index,
+
+  // VISIBLE LIST PORT
+  output logic                          vis_valid,
+  output logic [VIS_W-1:0]              vis_data,
+  input  logic                          vis_credit
+);
+
+  localparam int SLICES = 8 / LANES;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FILL,
+    DRAIN,
+    EMIT,
+    RELEASE
+  } state_t;
+
+  // Bits strictly below each position, a log-depth prefix OR.
+  function automatic logic [63:0] below(input logic [63:0] word);
+    logic [63:0] result;
+    result = word << 1;
+    for (int s = 1; s < 64; s = s * 2) begin
+      result = result | (result << s);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [5:0] encode(input logic [63:0] onehot);
+    logic [5:0] result;
+    result = 6'd0;
+    for (int i = 0; i < 64; i++) begin
+      if (onehot[i]) begin
+        result = result | 6'(i);
+      end
+    end
+    return result;
+  endfunction
+
+  state_t     state;
+  logic       scan_bank;
+  logic [1:0] bank_ready;
+  logic [6:0] read_addr;
+  logic [1:0] drain_count;
+  logic       start;
+  logic       send;
+  logic       entry_last;
+
+  assign start = state == IDLE && bank_ready[scan_bank];
+
+  // BANK QUEUE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_ready <= 2'b00;
+    end else begin
+      if (tile_done) begin
+        bank_ready[tile_done_bank] <= 1'b1;
+      end
+      if (state == RELEASE) begin
+        bank_ready[scan_bank] <= 1'b0;
+      end
+    end
+  end
+
+  // STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      scan_bank <= 1'b0;
+      read_addr <= 7'd0;
+      drain_count <= 2'd0;
+    end else begin
+      read_addr <= state == FILL ? read_addr + 7'd1 : 7'd0;
+      drain_count <= state == DRAIN ? drain_count + 2'd1 : 2'd0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= FILL;
+          end
+        end
+        FILL: begin
+          if (read_addr == 7'd127) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (drain_count == 2'd2) begin
+            state <= EMIT;
+          end
+        end
+        EMIT: begin
+          if (send && entry_last) begin
+            state <= RELEASE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+          scan_bank <= !scan_bank;
+        end
+      endcase
+    end
+  end
+
+  assign flag_clear = state == RELEASE;
+  assign flag_clear_bank = scan_bank;
+  assign bank_release = state == RELEASE;
+  assign bank_release_id = scan_bank;
+
+  // TAG READ
+  // A segment whose flags are clear is not read, and its tags count as empty
+  // because the macro still holds an older tile there.
+  logic [SLICES-1:0] read_flags;
+  logic [7:0]        issue_mask;
+  logic [7:0]        read_mask;
+  logic [7:0]        tag_mask;
+
+  assign read_flags = segment_flags[SLICES * {scan_bank, read_addr} +: SLICES];
+  assign scan_read = state == FILL && |read_flags;
+  assign scan_read_bank = scan_bank;
+  assign scan_read_addr = read_addr;
+
+  for (genvar j = 0; j < 8; j++) begin : g_issue
+    assign issue_mask[j] = state == FILL && read_flags[j / LANES];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_mask <= 8'h00;
+      tag_mask <= 8'h00;
+    end else begin
+      read_mask <= issue_mask;
+      tag_mask <= read_mask;
+    end
+  end
+
+  // BITMAP SET
+  // Each index is split into a row (bits 9:5) and a column (bits 4:0) of a
+  // 32 x 32 grid, so a bitmap bit is set by an AND-OR over the eight tags
+  // instead of eight full 10-bit decoders.
+  logic [31:0][7:0] row_hit;
+  logic [31:0][7:0] column_hit;
+  logic [1023:0]    bitmap_set;
+  logic [1023:0]    bitmap;
+  logic             bitmap_clk;
+
+  for (genvar j = 0; j < 8; j++) begin : g_decode
+    for (genvar n = 0; n < 32; n++) begin : g_line
+      assign row_hit[n][j] = tag_mask[j] && scan_covered[j] && scan_index[j][9:5] == 5'(n);
+      assign column_hit[n][j] = scan_index[j][4:0] == 5'(n);
+    end
+  end
+
+  for (genvar n = 0; n < 32; n++) begin : g_row
+    for (genvar c = 0; c < 32; c++) begin : g_column
+      assign bitmap_set[32 * n + c] = |(row_hit[n] & column_hit[c]);
+    end
+  end
+
+  hsr_clock_gate u_bitmap_gate (
+    .clk     (clk),
+    .enable  (start || state == FILL || state == DRAIN),
+    .scan_en (scan_en),
+    .gclk    (bitmap_clk)
+  );
+
+  always_ff @(posedge bitmap_clk) begin
+    if (start) begin
+      bitmap <= '0;
+    end else begin
+      bitmap <= bitmap | bitmap_set;
+    end
+  end
+
+  // GROUP FETCH
+  // The bitmap is read in 64-bit groups. The next nonempty group is fetched
+  // while the current one drains, so a group change costs no cycle.
+  logic [15:0] group_nonempty;
+  logic [15:0] pending;
+  logic [15:0] lowest_group;
+  logic [63:0] group_word;
+  logic [63:0] next_word;
+  logic [3:0]  next_group;
+  logic        next_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] pending_below;
+  logic [5:0]  lowest_code;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        fetch;
+  logic        consume_next;
+
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    assign group_nonempty[g] = |bitmap[64 * g +: 64];
+  end
+
+  for (genvar b = 0; b < 64; b++) begin : g_word_bit
+    logic [15:0] group_column;
+
+    for (genvar g = 0; g < 16; g++) begin : g_group
+      assign group_column[g] = bitmap[64 * g + b];
+    end
+
+    assign group_word[b] = |(lowest_group & group_column);
+  end
+
+  assign pending_below = below({48'd0, pending});
+  assign lowest_group = pending & ~pending_below[15:0];
+  assign lowest_code = encode({48'd0, lowest_group});
+  assign fetch = state == EMIT && |pending && (!next_valid || consume_next);
+
+  always_ff @(posedge clk) begin
+    if (state == DRAIN) begin
+      pending <= group_nonempty;
+    end else if (fetch) begin
+      pending <= pending & ~lowest_group;
+    end
+    if (fetch) begin
+      next_word <= group_word;
+      next_group <= lowest_code[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (state == DRAIN) begin
+      next_valid <= 1'b0;
+    end else if (fetch) begin
+      next_valid <= 1'b1;
+    end else if (consume_next) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  // FIND FIRST TWO
+  logic [63:0] work;
+  logic [3:0]  work_group;
+  logic [63:0] work_below;
+  logic [63:0] work_rest;
+  logic [63:0] rest_below;
+  logic [63:0] first;
+  logic [63:0] second;
+  logic        work_nonempty;
+  logic        rest_empty;
+  logic        more_groups;
+  logic [2:0]  credits;
+  logic        credit_in;
+  logic        send_indices;
+  logic        send_end;
+
+  assign work_below = below(work);
+  assign first = work & ~work_below;
+  assign work_rest = work & work_below;
+  assign rest_below = below(work_rest);
+  assign second = work_rest & ~rest_below;
+  assign work_nonempty = |work;
+  assign rest_empty = ~|(work_rest & rest_below);
+  assign more_groups = next_valid || |pending;
+
+  assign send_indices = state == EMIT && credits != 3'd0 && work_nonempty;
+  assign send_end = state == EMIT && credits != 3'd0 && !work_nonempty && !more_groups;
+  assign send = send_indices || send_end;
+  assign entry_last = !more_groups && (send_end || rest_empty);
+  assign consume_next = next_valid && (send_indices ? rest_empty : !work_nonempty);
+
+  always_ff @(posedge clk) begin
+    if (state == DRAIN) begin
+      work <= 64'd0;
+    end else if (consume_next) begin
+      work <= next_word;
+      work_group <= next_group;
+    end else if (send_indices) begin
+      work <= work_rest & rest_below;
+    end
+  end
+
+  // VISIBLE LIST PORT
+  vis_entry_t entry;
+
+  always_comb begin
+    entry.last = entry_last;
+    entry.count = send_indices ? (|second ? 2'd2 : 2'd1) : 2'd0;
+    entry.index1 = {work_group, encode(second)};
+    entry.index0 = {work_group, encode(first)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vis_valid <= 1'b0;
+      credit_in <= 1'b0;
+      credits <= 3'd4;
+    end else begin
+      vis_valid <= send;
+      credit_in <= vis_credit;
+      credits <= credits - 3'(send) + 3'(credit_in);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vis_data <= entry;
+  end
+
+endmodule

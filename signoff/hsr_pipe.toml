@@ -1,0 +1,35 @@
+include = "signoff/hsr_pipe.limits.toml"
+design = "designs/hsr_pipe.json"
+
+[files]
+synth = "build/hsr_pipe/1_synth.v"
+odb = "build/hsr_pipe/6_final.odb"
+gds = "build/hsr_pipe/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/lib/fakeregfile_128x64.lib" }
+model = ["tb/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/hsr_pipe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/hsr_pipe_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/hsr_pipe_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/hsr_pipe_mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"

@@ -1,0 +1,84 @@
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [128];
+
+  // FAILURE INJECTION
+  // The testbench names the failing instance by the end of its path, because it may not reach into the
+  // design
+  bit    fault_armed;
+  int    fault_address;
+  int    fault_bit;
+  string instance_path;
+  string fault_target;
+
+  // Locals of the initial block would put %m one scope lower in Icarus
+  initial begin
+    fault_armed = 1'b0;
+    fault_address = 0;
+    fault_bit = 0;
+    instance_path = $sformatf("%m");
+    if ($value$plusargs("bist_fail_macro=%s", fault_target)) begin
+      if (fault_target.len() > 0 && fault_target.len() <= instance_path.len()) begin
+        if (instance_path.substr(instance_path.len() - fault_target.len(), instance_path.len() - 1) == fault_target) begin
+          fault_armed = 1'b1;
+        end
+      end
+    end
+    if (fault_armed) begin
+      if (!$value$plusargs("bist_fail_addr=%d", fault_address)) begin
+        $fatal(1, "%m: +bist_fail_macro needs +bist_fail_addr");
+      end
+      void'($value$plusargs("bist_fail_bit=%d", fault_bit));
+      if (fault_address < 0 || fault_address > 127 || fault_bit < 0 || fault_bit > 63) begin
+        $fatal(1, "%m: fault address %0d or bit %0d out of range", fault_address, fault_bit);
+      end
+      $display("fakeregfile_128x64: %s address %0d bit %0d stuck at 1", instance_path, fault_address, fault_bit);
+    end
+  end
+
+  function automatic logic [63:0] stored_word(input logic [6:0] address);
+    logic [63:0] word;
+    word = memory[address];
+    if (fault_armed && address == 7'(fault_address)) begin
+      word[fault_bit] = 1'b1;
+    end
+    return word;
+  endfunction
+
+  // READ PORT
+  // A read and a write of one address on one edge are undefined in the macro. Return the inverse of the
+  // old word to expose a missing forward.
+  always_ff @(posedge rclk) begin
+    if ($isunknown(ren_in) || (ren_in && $isunknown(raddr_in))) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
+      if (wclk && wen_in && waddr_in == raddr_in) begin
+        rdata_out <= ~stored_word(raddr_in);
+      end else begin
+        rdata_out <= stored_word(raddr_in);
+      end
+    end
+  end
+
+  // WRITE PORT
+  always_ff @(posedge wclk) begin
+    if ($isunknown(wen_in) || (wen_in && $isunknown(waddr_in))) begin
+      for (int row = 0; row < 128; row++) begin
+        memory[row] <= 'x;
+      end
+    end else if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
