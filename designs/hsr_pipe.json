@@ -56,6 +56,8 @@
       "rtl/hsr_fetch.sv",
       "rtl/hsr.sv",
       "model/hsr_model.sv",
+      "tb/hsr_tb_pkg.sv",
+      "tb/hsr_axi_memory.sv",
       "tb/hsr_tb.sv"
     ],
     "inc": [],
@@ -71,7 +73,8 @@
       "+test=reset",
       "+test=tap",
       "+test=mbist",
-      "+test=mbist_fail +bist_fail_macro=u_pipe5.u_tag_ram2.u_macro +bist_fail_addr=77 +bist_fail_bit=9",
+      "+test=mbist_fail +bist_fail_macro=u_pipe5.u_tag_ram2.u_macro +bist_fail_addr=77 +bist_fail_bit=3",
+      "+test=mbist_fail +bist_fail_macro=u_pipe2.u_depth_ram1.u_macro +bist_fail_addr=50 +bist_fail_bit=40",
       "+test=limits",
       "+test=tiles"
     ]

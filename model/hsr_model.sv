@@ -45,6 +45,8 @@ package hsr_model;
   } config_t;
 
   // FIELD HELPERS
+  // Functions here carry a metacomment that keeps them out of line. Inlined at every call site of the
+  // bench, they made the generated C++ too large to compile in reasonable time.
   function automatic int signed_field(packet_t data, int low, int width);
     /* verilator no_inline_task */
     longint value;

@@ -197,7 +197,7 @@ module hsr_cmd_input
     logic [7:0][33:0] edge_term;
     logic [33:0]      edge_a_wide;
     logic [33:0]      edge_b_wide;
-    // Edge values need 25 bits, the upper bits of the shared compressor are dropped.
+    // Edge values need only 25 bits, so the upper bits of the shared compressor are dropped.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [67:0]      edge_compressed;
     /* verilator lint_on UNUSEDSIGNAL */

@@ -183,23 +183,23 @@ module hsr_pipe
   end
 
   // DEPTH CONTROL
-  logic [3:0]                    depth_ren;
-  logic [6:0]                    depth_raddr;
-  logic [3:0][63:0]              depth_rdata;
-  logic [3:0]                    depth_wen;
-  logic [6:0]                    depth_waddr;
-  logic [3:0][63:0]              depth_wdata;
-  logic                          tag_write;
-  logic                          tag_write_bank;
-  logic                          tag_write_slice;
-  logic [6:0]                    tag_write_addr;
-  logic [LANES-1:0]              tag_write_mask;
-  logic [LANES-1:0][15:0]        tag_write_data;
-  logic [1:0][128*SLICES-1:0]    segment_flags;
-  logic                          flag_clear;
-  logic                          flag_clear_bank;
-  logic                          tile_done;
-  logic                          tile_done_bank;
+  logic [3:0]             depth_ren;
+  logic [6:0]             depth_raddr;
+  logic [3:0][63:0]       depth_rdata;
+  logic [3:0]             depth_wen;
+  logic [6:0]             depth_waddr;
+  logic [3:0][63:0]       depth_wdata;
+  logic                   tag_write;
+  logic                   tag_write_bank;
+  logic                   tag_write_slice;
+  logic [6:0]             tag_write_addr;
+  logic [LANES-1:0]       tag_write_mask;
+  logic [LANES-1:0][15:0] tag_write_data;
+  logic [256*SLICES-1:0]  segment_flags;     // bank, segment, slice
+  logic                   flag_clear;
+  logic                   flag_clear_bank;
+  logic                   tile_done;
+  logic                   tile_done_bank;
 
   hsr_depth_ctrl #(
     .LANES (LANES)
@@ -240,16 +240,16 @@ module hsr_pipe
   );
 
   // TAG BUFFER
-  logic            scan_read;
-  logic            scan_read_bank;
-  logic [6:0]      scan_read_addr;
-  logic [7:0]      scan_covered;
-  logic [7:0][9:0] scan_index;
-  logic [3:0]      tag_ren;
-  logic [6:0]      tag_raddr;
+  logic             scan_read;
+  logic             scan_read_bank;
+  logic [6:0]       scan_read_addr;
+  logic [7:0]       scan_covered;
+  logic [7:0][9:0]  scan_index;
+  logic [3:0]       tag_ren;
+  logic [6:0]       tag_raddr;
   logic [3:0][63:0] tag_rdata;
-  logic [3:0]      tag_wen;
-  logic [6:0]      tag_waddr;
+  logic [3:0]       tag_wen;
+  logic [6:0]       tag_waddr;
   logic [3:0][63:0] tag_wdata;
   logic [3:0][63:0] tag_wmask;
 
@@ -302,12 +302,12 @@ module hsr_pipe
   );
 
   // MEMORY TEST ACCESS
-  logic host_sel;
-  logic host_so;
-  logic bist_start;
-  logic bist_busy;
-  logic bist_done;
-  logic bist_fail;
+  logic       host_sel;
+  logic       host_so;
+  logic       bist_start;
+  logic       bist_busy;
+  logic       bist_done;
+  logic       bist_fail;
   logic [2:0] bist_fail_macro;
   logic [6:0] bist_fail_addr;
 

@@ -112,6 +112,7 @@ module hsr_scanner
           end
         end
         DRAIN: begin
+          // Three cycles: the last read's data, its tag register and the bitmap.
           if (drain_count == 2'd2) begin
             state <= EMIT;
           end
@@ -121,9 +122,12 @@ module hsr_scanner
             state <= RELEASE;
           end
         end
-        default: begin
+        RELEASE: begin
           state <= IDLE;
           scan_bank <= !scan_bank;
+        end
+        default: begin
+          state <= IDLE;
         end
       endcase
     end
@@ -201,7 +205,9 @@ module hsr_scanner
 
   // GROUP FETCH
   // The bitmap is read in 64-bit groups. The next nonempty group is fetched
-  // while the current one drains, so a group change costs no cycle.
+  // while the current one drains and loads once the work register reads
+  // empty, which keeps the 64-bit emptiness test out of the work loop at the
+  // cost of at most one idle cycle per group.
   logic [15:0] group_nonempty;
   logic [15:0] pending;
   logic [15:0] lowest_group;
@@ -288,7 +294,7 @@ module hsr_scanner
   assign send_end = state == EMIT && credits != 3'd0 && !work_nonempty && !more_groups;
   assign send = send_indices || send_end;
   assign entry_last = !more_groups && (send_end || rest_empty);
-  assign consume_next = next_valid && (send_indices ? rest_empty : !work_nonempty);
+  assign consume_next = next_valid && !work_nonempty;
 
   always_ff @(posedge clk) begin
     if (state == DRAIN) begin

@@ -74,9 +74,9 @@ module hsr_step
   logic             prim_clk;
 
   // START VALUES
-  // Edges need 25 bits and depths 34 bits at any pixel of the tile, and the
-  // walk wraps harmlessly past the box, since two's complement sums are exact
-  // modulo the width.
+  // Edge values fit in 25 bits and depths in 34 bits at every pixel of the
+  // tile. Values stepped past the box may wrap, which is harmless because
+  // they are never used.
   logic [2:0][24:0] edge_value;
   logic [2:0][24:0] edge_row;
   logic [33:0]      depth_value;

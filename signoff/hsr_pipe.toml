@@ -6,6 +6,40 @@ synth = "build/hsr_pipe/1_synth.v"
 odb = "build/hsr_pipe/6_final.odb"
 gds = "build/hsr_pipe/6_final.gds"
 
+# Partition port budgets follow from the boundary registers in the top.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "vis_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "ijtag_*"
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"

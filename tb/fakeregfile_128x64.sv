@@ -21,6 +21,59 @@ module fakeregfile_128x64 (
   string instance_path;
   string fault_target;
 
+  // Netlists name a flattened instance with an escaped name, which may carry a u_ prefix of its own
+  // (u_u_tag_ram2.u_macro for u_tag_ram2.u_macro), so names are compared part by part.
+  function automatic bit path_ends_with(input string path, input string target);
+    string path_rest;
+    string target_rest;
+    string path_part;
+    string target_part;
+    int path_dot;
+    int target_dot;
+    path_rest = path;
+    target_rest = target;
+    if (target_rest.len() == 0) begin
+      return 1'b0;
+    end
+    while (target_rest.len() > 0) begin
+      target_dot = last_dot(target_rest);
+      path_dot = last_dot(path_rest);
+      target_part = target_rest.substr(target_dot + 1, target_rest.len() - 1);
+      path_part = path_rest.substr(path_dot + 1, path_rest.len() - 1);
+      if (path_part.len() > 1 && path_part[path_part.len() - 1] == " ") begin
+        path_part = path_part.substr(0, path_part.len() - 2);
+      end
+      if (path_part.len() > 1 && path_part[0] == "\\") begin
+        path_part = path_part.substr(1, path_part.len() - 1);
+      end
+      if (path_part != target_part && path_part != {"u_", target_part}) begin
+        return 1'b0;
+      end
+      if (target_dot < 0) begin
+        target_rest = "";
+      end else begin
+        target_rest = target_rest.substr(0, target_dot - 1);
+      end
+      if (path_dot < 0) begin
+        path_rest = "";
+      end else begin
+        path_rest = path_rest.substr(0, path_dot - 1);
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int last_dot(input string name);
+    int dot;
+    dot = -1;
+    for (int position = 0; position < name.len(); position++) begin
+      if (name[position] == ".") begin
+        dot = position;
+      end
+    end
+    return dot;
+  endfunction
+
   // Locals of the initial block would put %m one scope lower in Icarus
   initial begin
     fault_armed = 1'b0;
@@ -28,11 +81,7 @@ module fakeregfile_128x64 (
     fault_bit = 0;
     instance_path = $sformatf("%m");
     if ($value$plusargs("bist_fail_macro=%s", fault_target)) begin
-      if (fault_target.len() > 0 && fault_target.len() <= instance_path.len()) begin
-        if (instance_path.substr(instance_path.len() - fault_target.len(), instance_path.len() - 1) == fault_target) begin
-          fault_armed = 1'b1;
-        end
-      end
+      fault_armed = path_ends_with(instance_path, fault_target);
     end
     if (fault_armed) begin
       if (!$value$plusargs("bist_fail_addr=%d", fault_address)) begin

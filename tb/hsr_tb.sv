@@ -222,6 +222,9 @@ module hsr_tb;
   config_t       stim_config;
   tile_pass      live [int];
   tile_pass      draining [$];
+  tile_pass      held_behind = null;             // earlier pass of a reused tile id, while the stream waits
+  int            held_packets;
+  localparam int HELD_PACKETS_MAX = 2;
   int            pass_serial = 0;
   int            record_serial = 0;
   bit [7:0]      sticky_expected = '0;
@@ -370,6 +373,19 @@ module hsr_tb;
     tile_pass pass;
     prims_accepted += packet_kind(data) == KIND_PRIM;
     tile = packet_tile(data);
+    // A TILE_BEGIN that reuses the id of a tile still being fetched waits inside the unit, and the
+    // stream stops behind it once the input and issue registers are full.
+    if (held_behind != null) begin
+      if (still_fetching(held_behind)) begin
+        held_packets++;
+        if (held_packets > HELD_PACKETS_MAX)
+          report_error($sformatf("packet %0d accepted behind a TILE_BEGIN for tile %h, whose earlier pass has issued %0d of %0d reads and dispatched %0d of %0d beats",
+                                 held_packets, held_behind.tile, held_behind.ar_next, held_behind.visible.size(),
+                                 held_behind.beat_next, held_behind.beats_total));
+      end else begin
+        held_behind = null;
+      end
+    end
     case (packet_kind(data))
       KIND_CONFIG: begin
         cfg = decode_config(data);
@@ -383,11 +399,10 @@ module hsr_tb;
           sticky_expected[STICKY_LIVE] = 1;
         end else begin
           foreach (draining[i])
-            if (draining[i].tile == tile && (draining[i].ar_next < draining[i].visible.size()
-                                             || draining[i].beat_next + 2 < draining[i].beats_total))
-              report_error($sformatf("TILE_BEGIN %h accepted while its earlier pass has issued %0d of %0d reads and dispatched %0d of %0d beats",
-                                     tile, draining[i].ar_next, draining[i].visible.size(), draining[i].beat_next,
-                                     draining[i].beats_total));
+            if (draining[i].tile == tile && still_fetching(draining[i])) begin
+              held_behind = draining[i];
+              held_packets = 0;
+            end
           pass_serial++;
           // A function call inside the arguments of new is lost by the simulator, so it goes first.
           first_record = packet_first_record(data);
@@ -421,6 +436,10 @@ module hsr_tb;
         end
       end
     endcase
+  endfunction
+
+  function automatic bit still_fetching(tile_pass pass);
+    return pass.ar_next < pass.visible.size() || pass.beat_next + 2 < pass.beats_total;
   endfunction
 
   // READ ADDRESS CHECK
@@ -713,6 +732,7 @@ module hsr_tb;
                              prim_ready, axi_arvalid, axi_rready, disp_valid));
     live.delete();
     draining.delete();
+    held_behind = null;
     record_open = null;
     model_config = reset_config();
     sticky_expected = '0;
@@ -1276,6 +1296,27 @@ module hsr_tb;
     send_end(tile);
   endtask
 
+  // Segment pair for one depth bit: 2^b then one below it under LESS, and the complement of 2^b then one
+  // above it under GREATER. A stored depth that loses the bit, or gains it, hides the second primitive.
+  // Phase 0 sends the first primitives, phase 1 the second, phase 2 both back to back.
+  task automatic depth_bit_pair(int tile, int bit_number, int column, int phase);
+    bit [31:0] low;
+    bit [31:0] high;
+    low = 32'h1 << bit_number;
+    high = ~low;
+    if (phase != 1) begin
+      send_compare(CMP_ALWAYS);
+      send_prim(tile, prim_segment(4 * bit_number + column, 64'(low), 0, 1));
+      send_prim(tile, prim_segment(4 * bit_number + 2 + column, 64'(high), 0, 2));
+    end
+    if (phase != 0) begin
+      send_compare(CMP_LESS);
+      send_prim(tile, prim_segment(4 * bit_number + column, 64'(low - 1), 0, 3));
+      send_compare(CMP_GREATER);
+      send_prim(tile, prim_segment(4 * bit_number + 2 + column, 64'(high) + 1, 0, 4));
+    end
+  endtask
+
   task automatic test_retest();
     int       segment;
     int       tile;
@@ -1343,15 +1384,32 @@ module hsr_tb;
     // Long visible lists, one pipe at a time, so that each pipe in turn sends alone. At a stride of
     // 256 bytes the fetch is slower than the scanner, and the list waits on credits.
     wait_drained("back-to-back primitives");
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
-      stim_config.stride_code = pipe % 2 ? 3 : 0;
+    for (int round = 0; round < 2 * PIPES; round++) begin
+      stim_config.stride_code = round < PIPES ? 0 : 3;
       send_config();
-      send_begin(16'h3B00 + pipe, 9000 + pipe * 1024);
-      for (int i = 0; i < (pipe % 2 ? 90 : 300); i++)
-        send_prim(16'h3B00 + pipe, prim_pixel(stimulus_random.range(0, 31), stimulus_random.range(0, 31),
-                                              64'h100 + i, i % 32));
-      send_end(16'h3B00 + pipe);
+      send_begin(16'h3B00 + round, 9000 + round * 1024);
+      for (int i = 0; i < (round < PIPES ? 300 : 90); i++)
+        send_prim(16'h3B00 + round, prim_pixel(stimulus_random.range(0, 31), stimulus_random.range(0, 31),
+                                               64'h100 + i, i % 32));
+      send_end(16'h3B00 + round);
       wait_drained("visible list from one pipe");
+    end
+
+    // Every depth bit on every pipe: each pair of primitives is visible only if the stored depth
+    // keeps that bit. One tile per pipe retests at distance 1, the other reads back from the macros.
+    stim_config.stride_code = 0;
+    stim_config.clear_depth = 32'hFFFF_FFFF;
+    send_config();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int t = 0; t < PIPES; t++)
+        send_begin(16'h3C00 + pass * PIPES + t, 20000 + (pass * PIPES + t) * 256);
+      for (int phase = pass == 0 ? 2 : 0; phase <= (pass == 0 ? 2 : 1); phase++)
+        for (int bit_number = 0; bit_number < 32; bit_number++)
+          for (int t = 0; t < PIPES; t++)
+            depth_bit_pair(16'h3C00 + pass * PIPES + t, bit_number, t % 2, phase);
+      for (int t = 0; t < PIPES; t++)
+        send_end(16'h3C00 + pass * PIPES + t);
+      wait_drained("depth bits");
     end
     end_of_test();
   endtask

@@ -18,8 +18,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/lib/fakeregfile_128x64.lib
 
 # SYNTHESIS
-# LVT first, so flops and clock buffers are LVT. The stock adder map and ABC's
-# area script both gave slow adders at 1 GHz on this kit.
+# LVT is named first, so flops and clock buffers are LVT. Adders are mapped
+# without the platform's FAx1 and HAxp5 map, which is slow at 1 GHz.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =

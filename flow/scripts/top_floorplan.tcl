@@ -5,7 +5,6 @@ link_design hsr
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
 
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 proc dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
@@ -13,10 +12,10 @@ proc snap_up {value step} { return [expr {ceil($value / $step - 1e-6) * $step}] 
 proc snap_down {value step} { return [expr {floor($value / $step + 1e-6) * $step}] }
 
 # GRIDS
-set site_width 0.054
-set row_height 0.27
 # Pipe origins sit on multiples of 0.432 um, the least common multiple of the
-# site width and the 48 nm M5 pitch, so every pipe pin lands on a top M5 track.
+# 54 nm site width and the 48 nm M5 pitch, so every pipe pin lands on a top M5
+# track.
+set row_height 0.27
 set pipe_grid 0.432
 
 # PIPES
@@ -131,9 +130,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x 0 -halo_width_y 0
 
 # PINS
-# The south edge carries every signal pin in the committed order, on M5. clk
-# and rst_n take the centre, and the groups either side are spread evenly over
-# their half, each pin on an M5 track.
+# The south edge carries every signal pin in the committed order. clk and
+# rst_n take the centre, and the groups either side are spread evenly over
+# their half, each pin on a track of the pin layer.
 set order {}
 set pin_handle [open $pin_file]
 foreach line [split [read $pin_handle] \n] {
@@ -148,18 +147,24 @@ foreach term [$block getBTerms] {
     if {[[$term getNet] getSigType] in {POWER GROUND}} continue
     lappend ports [$term getName]
 }
-set missing [lmap port $ports { expr {$port in $order ? [continue] : $port} }]
-set unknown [lmap pin $order { expr {$pin in $ports ? [continue] : $pin} }]
+set missing {}
+foreach port $ports {
+    if {$port ni $order} { lappend missing $port }
+}
+set unknown {}
+foreach pin $order {
+    if {$pin ni $ports} { lappend unknown $pin }
+}
 if {[llength $missing] || [llength $unknown]} {
     error "top_floorplan: pin order and ports differ; not in the order: $missing; not ports: $unknown"
 }
 
-set m5 [$tech findLayer $pin_layer]
-set m5_pitch [um [$m5 getPitch]]
-set m5_offset 0.012
-proc on_m5_track {x} {
-    global m5_pitch m5_offset
-    return [expr {$m5_offset + round(($x - $m5_offset) / $m5_pitch) * $m5_pitch}]
+lassign [[$block findTrackGrid [$tech findLayer $pin_layer]] getGridPatternX 0] track_origin track_count track_step
+set track_origin [um $track_origin]
+set track_step [um $track_step]
+proc on_track {x} {
+    global track_origin track_step
+    return [expr {$track_origin + round(($x - $track_origin) / $track_step) * $track_step}]
 }
 set centre [expr {$die_width / 2}]
 set clk_index [lsearch -exact $order clk]
@@ -172,12 +177,12 @@ set gap 1.0
 set locations {}
 set west_pitch [expr {($centre - $gap - $edge) / ([llength $west] - 1)}]
 for {set i 0} {$i < [llength $west]} {incr i} {
-    lappend locations [lindex $west $i] [on_m5_track [expr {$edge + $i * $west_pitch}]]
+    lappend locations [lindex $west $i] [on_track [expr {$edge + $i * $west_pitch}]]
 }
-lappend locations clk [on_m5_track [expr {$centre - 0.24}]] rst_n [on_m5_track [expr {$centre + 0.24}]]
+lappend locations clk [on_track [expr {$centre - 0.24}]] rst_n [on_track [expr {$centre + 0.24}]]
 set east_pitch [expr {($die_width - $edge - $centre - $gap) / ([llength $east] - 1)}]
 for {set i 0} {$i < [llength $east]} {incr i} {
-    lappend locations [lindex $east $i] [on_m5_track [expr {$centre + $gap + $i * $east_pitch}]]
+    lappend locations [lindex $east $i] [on_track [expr {$centre + $gap + $i * $east_pitch}]]
 }
 foreach {name x} $locations {
     place_pin -pin_name $name -layer $pin_layer -location [list $x 0.096] -pin_size {0.024 0.192}

@@ -50,6 +50,8 @@ estimate_parasitics -placement
 repair_design
 
 # DETAILED PLACEMENT
+# optimize_mirroring stays out: it flipped a different number of cells in two
+# identical runs, and placement must repeat exactly.
 keep_in_band
 detailed_placement
 for {set pass 0} {$pass < 3 && [keep_in_band]} {incr pass} {
@@ -58,7 +60,6 @@ for {set pass 0} {$pass < 3 && [keep_in_band]} {incr pass} {
 if {[keep_in_band]} {
     error "top_place: synthesized cells remain in the routing channel after legalization"
 }
-optimize_mirroring
 check_placement -verbose
 global_connect
 foreach net {VDD VSS} {

@@ -21,8 +21,14 @@ if {[llength $sdc_warnings]} {
     error "$mode: [llength $sdc_warnings] SDC warnings, first: [lindex $sdc_warnings 0]"
 }
 
-if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
-        -no_clock -multiple_clock -loops -generated_clocks]} {
+# In shift, OpenSTA passes no clock edge through a clock gate whose SE is held
+# at 1, so the registers behind the gates look unclocked. Sign-off times them,
+# and its early run holds this mode to the unconstrained check instead.
+set checks {-no_input_delay -no_output_delay -no_clock -multiple_clock -loops -generated_clocks}
+if {$mode ne "shift"} {
+    lappend checks -unconstrained_endpoints
+}
+if {![check_setup -verbose {*}$checks]} {
     error "$mode: check_setup found unconstrained or unclocked logic"
 }
 

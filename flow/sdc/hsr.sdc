@@ -131,8 +131,9 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] \
     -to [get_ports {prim_ready axi_arvalid axi_rready disp_valid}]
 
-# trst_n resets the TAP asynchronously. Its release must reach every TAP flop
-# within half a TCK period, before the next rising edge of tck.
+# trst_n resets the TAP asynchronously, and the tester releases it with tck
+# idle. Its path is bounded to half a TCK period, so the release settles within
+# one tck phase, and its hold check is dropped.
 set_max_delay [expr {$tck_period / 2}] -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 

@@ -31,9 +31,10 @@ set tck_outside [at_mean_arrival tck]
 
 # CLK PORTS
 # Every cmd and vis port is registered in the top as well, so each side of
-# the boundary owns part of one cycle. The top spends its part on clock to
-# output and up to 300 um of buffered wire to the far pipe. An input arrives
-# at 60% of the period and an output must leave by 40%.
+# the boundary owns part of one cycle. The top's 600 ps cover clock to
+# output, 300 um of buffered wire to the far pipe (about 250 ps at SS) and
+# the 100 ps of skew allowed across the hierarchy. An input arrives at 60% of
+# the period and an output must leave by 40%.
 set clk_inputs [get_ports {cmd_valid cmd_data[*] vis_credit}]
 set clk_outputs [get_ports {cmd_credit vis_valid vis_data[*]}]
 set_input_delay {*}$clk_outside -max [expr {0.6 * $clk_period}] $clk_inputs
@@ -42,9 +43,9 @@ set_output_delay {*}$clk_outside -max [expr {0.6 * $clk_period}] $clk_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
 
 # rst_n comes from one register in the top and clears about 1,700 flops
-# here through a four-level buffer tree and a gate, some 350 ps at SS. It
-# arrives at 40% of the period, which still covers clock to output and the
-# 300 um to the far pipe.
+# here through buffers and the reset terms of their next-state logic, about
+# 440 ps at SS once placed. It arrives at 40% of the period, which still
+# covers clock to output and the 300 um to the far pipe.
 set_input_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 
@@ -77,9 +78,9 @@ if {$sdc_mode eq "flow"} {
 }
 
 # TCK PORTS
-# The IJTAG network runs from one pipe to the next through the top. Each pipe
-# leaves 40% of the TCK period outside, so an output leaves by 8 ns and an
-# input may arrive at 12 ns, which gives the top 4 ns of wire between pipes.
+# The IJTAG network runs from one pipe to the next through the top. An output
+# must leave by 40% of the TCK period (8 ns) and an input may arrive as late
+# as 60% (12 ns), which leaves the top 4 ns for each hop between pipes.
 set tck_inputs [get_ports {ijtag_reset_n ijtag_sel ijtag_ce ijtag_se ijtag_ue ijtag_si}]
 set_input_delay {*}$tck_outside -max [expr {0.6 * $tck_period}] $tck_inputs
 set_input_delay {*}$tck_outside -min 0 $tck_inputs

@@ -1,0 +1,42 @@
+include = "signoff/hsr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/hsr/1_synth.v"
+odb = "build/hsr/6_final.odb"
+gds = "build/hsr/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/lib/fakeregfile_128x64.lib" }
+model = ["tb/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "hsr_pipe"
+lef = "build/hsr_pipe/views/hsr_pipe.lef"
+gds = "build/hsr_pipe/6_final.gds"
+lib = { slow = "build/hsr_pipe/views/hsr_pipe_ss.lib", typical = "build/hsr_pipe/views/hsr_pipe_tt.lib", fast = "build/hsr_pipe/views/hsr_pipe_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/hsr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/hsr_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/hsr_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/hsr_mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
