@@ -115,3 +115,8 @@ clean-pipe:
 	rm -rf $(PIPE)
 
 -include flow/hsr/hsr.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

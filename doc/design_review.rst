@@ -4,8 +4,8 @@ HSR unit design review
 The plan was reviewed against the requirements by working concrete cases
 through it: ordinary traffic, limits, errors, mode changes, and the area, pin,
 timing, clock and power budgets. Each finding below has the case that failed
-and the fix that the specification now carries. A second review, of the
-interfaces between the units, added S1 to S3.
+and the fix that the specification now carries. A second review of the plan added
+S1 to S3.
 
 Bench runs are named by their ``+test=`` names. The other evidence is a run of
 the flow or of sign-off.
@@ -179,4 +179,5 @@ the flow or of sign-off.
      - medium
      - The March test adds masked writes with read-back. Each SRAM wrapper XORs
        the macro's inputs, taken after the mux, into 8 flops on the scan chain.
-     - ``mbist`` (masked element), scan shift simulation
+     - ``mbist`` (masked element). The scan shift simulation that exercises
+       the observation flops is not written yet.

@@ -916,8 +916,10 @@ outcome is defined unless the order is stated to be free.
        beats until its registers are full and then lowers ``axi_rready``, and
        it goes on issuing addresses up to 16 bursts outstanding.
    * - A TILE_BEGIN whose tile id has ended but is still being fetched
-     - The TILE_BEGIN waits, holding the stream with ``prim_ready`` low, until
-       the earlier pass's end beat has entered the dispatch register. Both
+     - The TILE_BEGIN is accepted and waits in the distributor until the
+       earlier pass's end beat has entered the dispatch register. The stream
+       stops behind it: at most two later packets are accepted, and then
+       ``prim_ready`` stays low until the TILE_BEGIN moves on. Both
        passes are dispatched whole, the earlier first, each with its own base
        and first record.
    * - A TILE_BEGIN whose tile id is live

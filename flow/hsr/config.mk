@@ -21,8 +21,8 @@ export ADDITIONAL_LEFS = $(TOP_PIPE_LEF)
 export ADDITIONAL_LIBS = $(TOP_PIPE_LIB)
 
 # SYNTHESIS
-# LVT first, so flops and clock buffers are LVT. The stock adder map and ABC's
-# area script both gave slow adders at 1 GHz on this kit.
+# LVT first, so flops and clock buffers are LVT. No adder map and -noabc are
+# the settings that reach 1 GHz on this kit at this size.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
