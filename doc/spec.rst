@@ -157,6 +157,17 @@ takes one clock. At 4 it takes two, the segment flags are kept per half segment,
 and the throughput goal is re-derived as 128 x 8 / LANES cycles a full-tile
 primitive.
 
+We set ``LANES`` to 8. The first synthesis of the pipe (ORFS, flat) gave
+35,842 cells at 8 lanes, and a synthesis of the same RTL at 4 lanes gave
+31,689. Four lanes come nearer the 26,000-cell estimate, but they halve the
+pipe's throughput, and the throughput of 8 pixels a clock is an interface
+requirement that ranks above the size estimate. At either setting most of the
+excess is in registers that the interfaces fix (port registers and command
+FIFO, the 1,024-bit bitmap, lane multiples, forwarding copies and segment
+flags, about 5,070 flops against 2,900 planned), so 4 lanes would save about
+12% of the cells and leave the pipe 22% over the estimate. Both counts are
+within the 52,000-cell ceiling.
+
 Pipe assignment and flow control
 --------------------------------
 

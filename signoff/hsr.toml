@@ -7,6 +7,16 @@ synth = "build/hsr/1_synth.v"
 odb = "build/hsr/6_final.odb"
 gds = "build/hsr/6_final.gds"
 
+# Ports and modes that the specification gives no budget for: test ports at
+# speed, functional ports in shift, clocks and resets. They keep the drivers
+# and loads of the locked entries and no looser budget than the tightest.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"

@@ -20,6 +20,9 @@ module fakeregfile_128x64 (
   int    fault_bit;
   string instance_path;
   string fault_target;
+  bit    mask_fault_armed;                // +bist_mask_macro: one write-mask bit stuck at 1
+  int    mask_fault_bit;
+  string mask_fault_target;
 
   // Netlists name a flattened instance with an escaped name, which may carry a u_ prefix of its own
   // (u_u_tag_ram2.u_macro for u_tag_ram2.u_macro), so names are compared part by part.
@@ -93,7 +96,28 @@ module fakeregfile_128x64 (
       end
       $display("fakeregfile_128x64: %s address %0d bit %0d stuck at 1", instance_path, fault_address, fault_bit);
     end
+    mask_fault_armed = 1'b0;
+    mask_fault_bit = 0;
+    if ($value$plusargs("bist_mask_macro=%s", mask_fault_target)) begin
+      mask_fault_armed = path_ends_with(instance_path, mask_fault_target);
+    end
+    if (mask_fault_armed) begin
+      void'($value$plusargs("bist_mask_bit=%d", mask_fault_bit));
+      if (mask_fault_bit < 0 || mask_fault_bit > 63) begin
+        $fatal(1, "%m: write-mask fault bit %0d out of range", mask_fault_bit);
+      end
+      $display("fakeregfile_128x64: %s write-mask bit %0d stuck at 1", instance_path, mask_fault_bit);
+    end
   end
+
+  function automatic logic [63:0] write_mask(input logic [63:0] mask);
+    logic [63:0] effective;
+    effective = mask;
+    if (mask_fault_armed) begin
+      effective[mask_fault_bit] = 1'b1;
+    end
+    return effective;
+  endfunction
 
   function automatic logic [63:0] stored_word(input logic [6:0] address);
     logic [63:0] word;
@@ -126,7 +150,7 @@ module fakeregfile_128x64 (
         memory[row] <= 'x;
       end
     end else if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      memory[waddr_in] <= (memory[waddr_in] & ~write_mask(wmask_in)) | (wdata_in & write_mask(wmask_in));
     end
   end
 

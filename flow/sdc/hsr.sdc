@@ -88,8 +88,13 @@ port_budget $clk_outside 450 prim_*
 port_budget $clk_outside 500 axi_*
 port_budget $clk_outside 400 disp_*
 
-# scan ports and test controls, 40% of the shift period
-port_budget $clk_outside [expr {0.4 * 10000}] {scan_* test_mode}
+# scan ports and test controls, 40% of the shift period in shift. At speed
+# they carry no data, and they take a short budget rather than an exception.
+if {$sdc_mode eq "shift"} {
+    port_budget $clk_outside [expr {0.4 * 10000}] {scan_* test_mode}
+} else {
+    port_budget $clk_outside 400 {scan_* test_mode}
+}
 
 # TAP, 40% of the TCK period
 port_budget $tck_outside [expr {0.4 * $tck_period}] {tms tdi tdo}
@@ -97,18 +102,6 @@ port_budget $tck_outside [expr {0.4 * $tck_period}] {tms tdi tdo}
 # resets
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$tck_outside 0 [get_ports trst_n]
-
-# SCAN PORT EXCEPTIONS
-# Scan data moves through the ports only in shift, at 10 ns. At 1 GHz, with
-# scan_en held at 0, nothing from scan_in is captured and scan_out is not
-# observed until the next shift, so setup is checked over ten clk cycles and
-# hold stays on the launching edge.
-if {$sdc_mode ne "shift"} {
-    set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
-    set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
-    set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
-    set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
-}
 
 # The flow leaves scan_en and test_mode free so shift paths get hold repair.
 # They change only between shift and capture, with dead cycles around the

@@ -1,0 +1,67 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, 30 ps setup and 8 ps hold uncertainty and
+10% on the SRAM macro, whose Liberty is typical-only, so every slack here is
+an estimate. Before the clock tree, clocks are ideal, so hold figures show
+only data paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `pipe_place_1 <pipe_place.rst>`_
+     - working tree before a9a3876
+     - hsr_pipe
+     - placement
+     - -61.0
+     - -5,875.6
+     - +10.8
+     - not run
+     - not run
+     - 5,033.0
+   * - `pipe_place_2 <pipe_place.rst>`_
+     - 2f20916
+     - hsr_pipe
+     - placement
+     - +49.4
+     - 0
+     - +10.9
+     - not run
+     - not run
+     - 5,102.5
+   * - `top_groute_1 <top_place.rst>`_
+     - working tree before 2f20916
+     - hsr
+     - global route, stopped
+     - 
+     - 
+     - 
+     - none reported
+     - not run
+     - 
+   * - `top_place_1 <top_place.rst>`_
+     - 2f20916
+     - hsr
+     - placement
+     - +42.7
+     - 0
+     - +13.3
+     - not run
+     - not run
+     - 3,548.5
+
+Cell area counts standard cells with every flop at SDFHx1 area, taps
+included, as the floorplan's utilization does. The runs of 2f20916 are the
+flow stages of ``make ci`` in a clean clone of that commit, followed by
+``make pipe-timing`` and ``make top-timing`` (one session a mode).

@@ -1,30 +1,52 @@
 # HSR unit
 
-The HSR unit removes hidden surfaces and fetches primitive parameters for one shader cluster of a tile-based deferred GPU. Eight copies of the hardened partition `hsr_pipe` each test depth on one 32 x 32-pixel tile at a time, eight pixels a clock, against a depth buffer and a double-buffered tag buffer held in eight `fakeregfile_128x64` macros. The top level `hsr` hands tiles to the pipes, merges their visible lists in submission order per tile, and reads each visible primitive's parameter record over an AXI4 read master for shader dispatch. The kit is ASAP7, and the core clock is 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Test access is full scan, memory BIST per pipe, an IEEE 1149.1 TAP and an IEEE 1687 network.
-
-The specification is in `doc/` (`spec.rst`, `interface.rst`, `integration.rst`, `tap_access.rst`, `design_review.rst`), the run records in `runs/`.
+The HSR unit removes hidden surfaces and fetches primitive parameters for one shader cluster of a tile-based deferred GPU. Eight copies of the hardened partition `hsr_pipe` each test depth on one 32 x 32-pixel tile at a time, eight pixels a clock, against a depth buffer and a double-buffered tag buffer held in eight `fakeregfile_128x64` macros. The top level `hsr` hands tiles to the pipes, merges their visible lists, and reads each visible primitive's parameter record over an AXI4 read master for shader dispatch. The kit is ASAP7, and the core clock is 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Test access is full scan, memory BIST in each pipe, an IEEE 1149.1 TAP and an IEEE 1687 network.
 
 ![Placed pipe](runs/img/hsr_pipe_place.png)
 
+The specification is in `doc/`: `spec.rst` (the plan, with floorplan and clocking), `interface.rst` (ports, formats, registers, resets), `integration.rst`, `tap_access.rst` and `design_review.rst`. Runs are recorded in `runs/`.
+
 ## Status
 
-Not signed off. The design has been taken through placement at both levels; clock trees, routing, GDS and the full sign-off run are open.
+**Not signed off.** Both levels have been taken through placement on their designed floorplans, with scan flops swapped in and chains stitched. Clock trees, routing, GDS, the hand-off views of the unit and the full sign-off run are open, and RTL freeze has not been declared.
 
-Figures below come from commit given in each row's run.
+Closed: the RTL of both levels at full size (8 pipes, 64 macros, 8 lanes), the reference model and the self-checking bench (12 runs), sign-off of lock, design, bench and mutants at both levels, constraints for the four modes at both levels with `signoff run --early` giving PARTIAL at both levels, and the flow through placement.
+
+Open: clock tree, routing, fill and GDS at both levels; the top's global-route overflow (the first attempt did not finish and was stopped); the bump-fed power grid and IR drop; flat timing; skew across the hierarchy; the scan shift simulation and the four-state reset simulation scripts; coverage (from RTL freeze on); the pass-type bits, which are written into the tags but reach no port, because the visible list and the dispatch interface carry no field for them.
+
+Figures are from commit 2f20916 (the flow stages of `make ci` in a clean clone, then `make pipe-timing` and `make top-timing`), except where a row says otherwise. Timing rests on the typical-only SRAM view and ideal clocks, so every slack is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pipe cells (planned, ceiling) | 26,000, 52,000 | see runs/ | `runs/pipe_place.rst` |
+| clock | 1.0 GHz at SS | placed setup WNS +49.4 ps (pipe), +42.7 ps (top), TNS 0, every mode | `runs/pipe_place.rst`, `runs/top_place.rst` |
+| hold (ideal clocks) | 8 ps uncertainty | +10.9 ps (pipe), +13.3 ps (top) | same |
+| pipe cells | 26,000 estimate, 52,000 ceiling | 35,886 at synthesis (35,842 at the first synthesis; 31,689 at 4 lanes) | `runs/pipe_place.rst` |
+| top cells | 16,000 estimate, 32,000 ceiling | 18,990 at synthesis | `runs/top_place.rst` |
+| macros | 64 | 64 (8 a pipe) | |
+| lanes | 4 to 8 | 8 | `doc/spec.rst` |
+| throughput | at most 128.5 cycles a full-tile primitive | 128.25 (3,078 cycles, 192 primitives) | bench run `workload` |
+| utilization at start | 54% | 54.73% (pipe), 54.75% (top), flops at SDFHx1 area | `make pipe-check`, `make top-check` |
+| outline | 2:1 | 498.420 x 249.210 um (2.00); pipe 117.828 x 109.200 um | `runs/top_place.rst` |
+| plain channels | at most 12 um | 7.452 um between columns, 2.310 um between rows | `runs/top_place.rst` |
+| pipe chains | 4, balanced to 1% | 1,265, 1,265, 1,265, 1,266 flops | `runs/pipe_place.rst` |
+| unit chains | 32, balanced to 1%, lockup latch at each crossing | stitched; lengths not yet measured by the project's own script | open |
+| mutants | 26 of 30, 14 of 20 in control | pipe 28 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | `make ci` |
+| SLVT share | at most 25% | 18% at the pipe's first synthesis; no script yet | open |
+| skew | 100 ps across the hierarchy | no clock tree yet | open |
+| static IR drop | 3% per rail at 1.25 x (top 2.0%, pipe 0.4%) | not run | open |
+| DRC, LVS | clean | not run | open |
+
+Known weaknesses: the surviving mutants listed by `make ci` (each still needs a test that catches it), the pass-type bits above, and a setup stream that keeps more than eight tiles live, which stalls for good (the specification states the limit).
 
 ## Test command
 
-`bash .ci/run` runs `make ci`, which runs `scripts/ci.sh`: sign-off of function (lock, design, bench and mutants) at both levels, the pipe's flow through global placement with its constraint, macro, supply and floorplan checks, the pipe's views and the top's synthesis, and `signoff run --early` on each level. It prints `N passed, N failed` and fails if any step fails.
+`bash .ci/run` runs `make ci`, which runs `scripts/ci.sh`: sign-off of function (lock, design, bench and mutants) at both levels, and beside it the pipe's flow through global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on the globally placed pipe, the pipe's views, the top through placement with its floorplan check, and `signoff run --early` on the placed top. It prints `N passed, N failed` and fails if any step fails. It takes about 30 minutes on 15 cores.
 
 ## Tools
 
 - `signoff`, the sign-off command installed on the machine. Only its SIGNOFF PASS signs the design off.
-- OpenROAD, OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog and KLayout.
+- OpenROAD and OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog and KLayout, as installed on the machine.
 
 ## Building
 
-`make pipe-views` runs the pipe from synthesis through placement and writes its abstract, its Liberty views at SS, TT and FF, and its scan chain file. `make top-place` takes the top through placement with eight pipe instances. Each stage saves a database under `build/`.
+`make pipe-views` takes the pipe from synthesis through placement and writes its abstract, its Liberty views at SS, TT and FF (one corner a session) and its scan chain file. `make top-place` takes the top through placement with eight pipe instances read from those views. `make pipe-timing` and `make top-timing` time every mode. Each stage saves a database under `build/`.
