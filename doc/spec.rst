@@ -30,20 +30,19 @@ slow corner (SS, 0.63 V, 100 C).
      - 8
    * - ``hsr`` own logic
      - 16,000
-     - to be measured
+     - 18,990
      - 32,000
-     - about 7,100
+     - 6,407
      - 0
    * - whole unit
      - 224,000
+     - 306,078
      -
-     -
-     - about 47,200
+     - 46,951
      - 64
 
-The planned cell counts are the requirements' estimates. The pipe's figures
-are those of its first synthesis, and the top's flop count is taken from the
-registers of its RTL until the top synthesis gives it. What is seen at the ports is specified in *HSR unit
+The planned cell counts are the requirements' estimates. The measured figures
+are those of each level's first synthesis of the complete RTL. What is seen at the ports is specified in *HSR unit
 interfaces*. This document covers how the unit is built.
 
 Data flow
@@ -952,44 +951,50 @@ levels, chain balance and lockup latches, skew across the hierarchy, SLVT share,
 utilization, and the floorplan check of pin sides and order, macro orientation,
 keep-outs and routing layers.
 
-Figures still to be measured
-----------------------------
+Measured and open figures
+-------------------------
 
-This document was written from the RTL, the flow scripts and the pipe's first
-synthesis and floorplan. No placement, route, sign-off or bench run had
-finished. Every figure below that is not marked measured is planned or
-estimated, and the run named beside it will replace it.
+The measured figures come from the runs in the run records, of commit 2f20916
+unless stated. Timing there rests on the typical-only SRAM view and ideal
+clocks, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Planned or estimated
-     - Measured by
-   * - Pipe cells, flops and cell area
-     - measured: 35,842, 5,012 and 5,052 um2
-     - pipe synthesis (first run)
+     - Planned
+     - Measured, or the run that will give it
+   * - Pipe cells and flops
+     - 26,000, about 2,900
+     - 35,886 and 5,068 (pipe synthesis); 35,842 at the first synthesis
    * - Top cells and flops
      - 16,000, about 7,100
-     - top synthesis
+     - 18,990 and 6,407 (top synthesis)
    * - Pipe outline, frozen
-     - 117.828 x 109.20 um, 54.19% measured
-     - pipe floorplan run
+     - 117.828 x 109.200 um
+     - 54.73% utilization (pipe placement)
+   * - Unit outline
+     - 2:1
+     - 498.420 x 249.210 um (top floorplan)
    * - Utilization at start
      - 54% at both levels
-     - pipe floorplan run, top floorplan run
+     - 54.73% pipe, 54.75% top (floorplan checks on the placed databases)
    * - Strip track use at the worst cut
      - 62%
-     - top global route (overflow)
+     - the top's global route overflow, still open
    * - Per-tile overhead t
      - 2 cycles
-     - ``workload`` run
-   * - Chain lengths and balance
+     - 128.25 cycles a full-tile primitive (``workload``), which is 2 cycles a
+       tile of 8
+   * - Pipe chain lengths
+     - within 1%
+     - 1,265, 1,265, 1,265 and 1,266 flops (pipe scan stitch)
+   * - Unit chain lengths
      - about 1,470 a unit chain, within 1%
-     - pipe and top scan stitch runs
+     - the project's chain script, still open
    * - IR drop
      - within 2.0% top, 0.4% pipe
-     - sign-off ir at both levels
+     - sign-off ir at both levels, still open
    * - Power in the window
      - macros 96 mW (estimate), the rest to be measured
-     - sign-off power on the final netlists
+     - sign-off power on the final netlists, still open

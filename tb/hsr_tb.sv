@@ -21,6 +21,7 @@ module hsr_tb;
   localparam int TDR_MACRO  = 4;                 // 3 bits
   localparam int TDR_ADDR   = 7;                 // 7 bits
   localparam int DR_MAX     = 512;
+  localparam int BIST_RUN   = 1795;              // clk cycles from start to done
 
   localparam int STICKY_COUNT   = 0;
   localparam int STICKY_UNKNOWN = 1;
@@ -1279,8 +1280,38 @@ module hsr_tb;
     if (outstanding != 16 || !rready_low_seen)
       report_error($sformatf("dispatch stalled: %0d bursts outstanding, axi_rready low seen %b", outstanding,
                              rready_low_seen));
+    full_list_then_empty(16'h4500);
+    disp_percent = 100;
+    wait_drained("visible-list FIFOs full at a tile end");
+
+    // Again with the long list on the next pipe in turn, which the first round left out
+    disp_percent = 0;
+    send_begin(16'h4600, 700);
+    for (int i = 0; i < 60; i++)
+      send_prim(16'h4600, prim_segment(i * 2, 64'h100 + i, 0, i % 32));
+    send_end(16'h4600);
+    wait_cycles(1500);
+    full_list_then_empty(16'h4700);
     disp_percent = 100;
     end_of_test();
+  endtask
+
+  // With dispatch stopped and the fetch full, each pipe gets a tile of eight visible indices, which
+  // is exactly four entries and uses up its visible-list credits, then an empty tile. The empty
+  // tile's end entry must wait for a credit. The pipe that holds the long list is left out.
+  task automatic full_list_then_empty(int first_tile);
+    for (int t = 0; t < PIPES; t++)
+      send_begin(first_tile + t, 2000 + t * 64);
+    for (int i = 0; i < 8; i++)
+      for (int t = 0; t < PIPES; t++)
+        send_prim(first_tile + t, prim_segment(i * 9 + t, 64'h200 + i, 0, i));
+    for (int t = 0; t < PIPES; t++)
+      send_end(first_tile + t);
+    for (int t = 0; t < PIPES; t++)
+      send_begin(first_tile + PIPES + t, 3000 + t * 64);
+    for (int t = 0; t < PIPES; t++)
+      send_end(first_tile + PIPES + t);
+    wait_cycles(1500);
   endtask
 
   // Back-to-back segments behind a long primitive, so the command FIFO holds them and they issue
@@ -1644,6 +1675,24 @@ module hsr_tb;
                                status[p].address));
   endtask
 
+  // A run ends 1,795 clk cycles after its start reaches the engine, so a capture at nine tenths of
+  // that after Update-DR must still read busy. A march element cut short would show done here.
+  task automatic check_bist_length(input realtime updated, output bit [7:0] busy_seen);
+    bist_status_t status [PIPES];
+    realtime      capture;
+    capture = updated + 0.9 * BIST_RUN * period_ns;
+
+    // Capture-DR is the third rising TCK edge of a scan, at most 3.5 periods after it is begun
+    #(capture - 3.5 * 20.0 - $realtime);
+    bist_write_all(1, status);
+    for (int p = 0; p < PIPES; p++)
+      busy_seen[p] = status[p].busy;
+    for (int p = 0; p < PIPES; p++)
+      if (!status[p].busy || status[p].done)
+        report_error($sformatf("pipe %0d MBIST busy %b done %b %0.0f ns after the start, before the run can end",
+                               p, status[p].busy, status[p].done, capture - updated));
+  endtask
+
   task automatic short_traffic(int tiles);
     random_traffic(tiles, 8, 8);
     wait_drained("traffic");
@@ -1652,6 +1701,7 @@ module hsr_tb;
   task automatic test_mbist();
     bist_status_t status [PIPES];
     bit [7:0]     busy_seen;
+    bit [7:0]     busy_early;
     stim_config.stride_code = 1;
     stim_config.param_base = 40'h00_7000_0000;
     send_config();
@@ -1664,7 +1714,9 @@ module hsr_tb;
         report_error($sformatf("pipe %0d MBIST busy %b done %b before any start", p, status[p].busy,
                                status[p].done));
     bist_write_all(1, status);
+    check_bist_length($realtime, busy_early);
     bist_wait_done(1, 40, status, busy_seen);
+    busy_seen |= busy_early;
     if (busy_seen != 8'hFF)
       report_error($sformatf("MBIST busy seen only on pipes %b", busy_seen));
     check_bist_pass("first run", status);
@@ -1712,6 +1764,22 @@ module hsr_tb;
     end_of_test();
   endtask
 
+  // Pipe and BIST macro number from an instance path such as u_pipe5.u_tag_ram2.u_macro.
+  task automatic macro_from_path(input string name, output int pipe, output int macro);
+    pipe = -1;
+    macro = -1;
+    for (int i = 0; i + 7 <= name.len(); i++) begin
+      if (name.substr(i, i + 5) == "u_pipe")
+        pipe = name.getc(i + 6) - 8'h30;
+      if (i + 11 < name.len() && name.substr(i, i + 10) == "u_depth_ram")
+        macro = name.getc(i + 11) - 8'h30;
+      if (i + 9 < name.len() && name.substr(i, i + 8) == "u_tag_ram")
+        macro = 4 + name.getc(i + 9) - 8'h30;
+    end
+    if (pipe < 0 || pipe >= PIPES || macro < 0 || macro > 7)
+      report_error($sformatf("cannot read pipe and macro from %s", name));
+  endtask
+
   task automatic test_mbist_fail();
     bist_status_t status [PIPES];
     bit [7:0]     busy_seen;
@@ -1719,22 +1787,24 @@ module hsr_tb;
     int           fail_pipe;
     int           fail_macro;
     int           fail_address;
-    fail_pipe = -1;
-    fail_macro = -1;
+    int           mask_pipe;
+    int           mask_macro;
+    int           expected_macro;
+    int           expected_address;
     fail_address = 0;
+    mask_pipe = -1;
+    mask_macro = -1;
     if (!$value$plusargs("bist_fail_macro=%s", name))
       report_error("mbist_fail needs +bist_fail_macro");
     void'($value$plusargs("bist_fail_addr=%d", fail_address));
-    for (int i = 0; i + 7 <= name.len(); i++) begin
-      if (name.substr(i, i + 5) == "u_pipe")
-        fail_pipe = name.getc(i + 6) - 8'h30;
-      if (i + 11 < name.len() && name.substr(i, i + 10) == "u_depth_ram")
-        fail_macro = name.getc(i + 11) - 8'h30;
-      if (i + 9 < name.len() && name.substr(i, i + 8) == "u_tag_ram")
-        fail_macro = 4 + name.getc(i + 9) - 8'h30;
+    macro_from_path(name, fail_pipe, fail_macro);
+    // A write-mask bit stuck at 1 shows in the masked element at its first address, 0, because the
+    // element's first write leaves a bit outside the mask either way.
+    if ($value$plusargs("bist_mask_macro=%s", name)) begin
+      macro_from_path(name, mask_pipe, mask_macro);
+      if (mask_pipe == fail_pipe)
+        report_error("the stuck bit and the write-mask fault must be in different pipes");
     end
-    if (fail_pipe < 0 || fail_pipe >= PIPES || fail_macro < 0 || fail_macro > 7)
-      report_error($sformatf("cannot read pipe and macro from %s", name));
 
     stim_config.stride_code = 0;
     send_config();
@@ -1745,12 +1815,14 @@ module hsr_tb;
     bist_write_all(1, status);
     bist_wait_done(1, 40, status, busy_seen);
     for (int p = 0; p < PIPES; p++) begin
-      if (p == fail_pipe) begin
-        if (!status[p].done || !status[p].fail || status[p].macro != fail_macro
-            || status[p].address != fail_address)
+      if (p == fail_pipe || p == mask_pipe) begin
+        expected_macro = p == fail_pipe ? fail_macro : mask_macro;
+        expected_address = p == fail_pipe ? fail_address : 0;
+        if (!status[p].done || !status[p].fail || status[p].macro != expected_macro
+            || status[p].address != expected_address)
           report_error($sformatf("pipe %0d MBIST done %b fail %b macro %0d address %0d, expected fail at macro %0d address %0d",
-                                 p, status[p].done, status[p].fail, status[p].macro, status[p].address, fail_macro,
-                                 fail_address));
+                                 p, status[p].done, status[p].fail, status[p].macro, status[p].address, expected_macro,
+                                 expected_address));
         else
           $display("MBIST names pipe %0d macro %0d address %0d", p, status[p].macro, status[p].address);
       end else if (!status[p].done || status[p].fail) begin
@@ -1901,6 +1973,10 @@ module hsr_tb;
     send_end(16'h1008);
     wait_drained("second TILE_BEGIN");
     check_status("TILE_BEGIN for a live tile");
+
+    // Bitmap lanes, second half of the rotations
+    for (int rotation = 4; rotation < 8; rotation++)
+      every_index_code(rotation);
     end_of_test();
   endtask
 
@@ -1956,7 +2032,66 @@ module hsr_tb;
     wait_drained("short tile after a long one");
     if (outstanding_peak != 16)
       report_error($sformatf("slow memory: peak of %0d bursts outstanding, expected 16", outstanding_peak));
+    memory_latency = 12;
+    for (int rotation = 0; rotation < 4; rotation++)
+      every_index_code(rotation);
+    wait_drained("every index code");
+    last_flag_gaps();
     end_of_test();
+  endtask
+
+  // One full tile per pipe of one-pixel primitives, each index alone in pixel lane
+  // (i + i / 32 + rotation) % 8. Rotations 0 to 7 together set every bitmap bit from every lane.
+  task automatic every_index_code(int rotation);
+    int segment_next [8];
+    int lane;
+    int segment;
+    stim_config.stride_code = 0;
+    stim_config.param_base = 40'h00_F000_0000;
+    stim_config.cmp_func = CMP_LESS;
+    stim_config.clear_depth = 32'hFFFF_FFFF;
+    send_config();
+    for (int t = 0; t < PIPES; t++)
+      send_begin(16'h2400 + rotation * PIPES + t, 100000 + (rotation * PIPES + t) * 1024);
+    for (int l = 0; l < 8; l++)
+      segment_next[l] = 0;
+    for (int i = 0; i < MAX_PRIMS; i++) begin
+      lane = (i + i / 32 + rotation) % 8;
+      segment = segment_next[lane];
+      segment_next[lane]++;
+      for (int t = 0; t < PIPES; t++)
+        send_prim(16'h2400 + rotation * PIPES + t, prim_pixel(8 * (segment % 4) + lane, segment / 4,
+                                                              64'h1000 + i, i % 32));
+    end
+    for (int t = 0; t < PIPES; t++)
+      send_end(16'h2400 + rotation * PIPES + t);
+  endtask
+
+  // Tiles whose visible set is exactly 0, 1 and k. After the first entry only bit k is left in the
+  // group, and the entry must not carry the last flag. Index 10 goes to every pipe first.
+  task automatic last_flag_gaps();
+    int gap;
+    int tile;
+    stim_config.stride_code = 0;
+    stim_config.param_base = 40'h00_F100_0000;
+    stim_config.cmp_func = CMP_ALWAYS;
+    send_config();
+    for (int round = 0; round < 9; round++) begin
+      for (int t = 0; t < PIPES; t++)
+        send_begin(16'h2300 + round * PIPES + t, 110000 + (round * PIPES + t) * 64);
+      for (int t = 0; t < PIPES; t++) begin
+        tile = 16'h2300 + round * PIPES + t;
+        gap = round == 0 ? 10 : 2 + ((round - 1) * PIPES + t) % 62;
+        send_prim(tile, prim_segment(t, 64'h100, 0, 1));
+        send_prim(tile, prim_segment(t + 8, 64'h100, 0, 2));
+        for (int i = 2; i < gap; i++)
+          send_prim(tile, prim_box(1, 0, 0, 3, 64'h100, 0, 0, 3));
+        send_prim(tile, prim_segment(t + 16, 64'h100, 0, 4));
+      end
+      for (int t = 0; t < PIPES; t++)
+        send_end(16'h2300 + round * PIPES + t);
+    end
+    wait_drained("last flag after a gap");
   endtask
 
   // MAIN
