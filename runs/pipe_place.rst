@@ -91,6 +91,22 @@ the TCK-domain flops and the synchronizers' first stages.
 At 4 lanes a scratch synthesis (``VERILOG_TOP_PARAMS = LANES 4``) gave 31,689
 cells. We keep 8 lanes: see the specification's sizing section.
 
+Checks
+------
+
+``make ci-pipe`` times the globally placed pipe in every mode and fails on an
+endpoint left unconstrained in all of them, on an SDC name that matches
+nothing (OpenSTA's lookup warnings are trapped while the SDC is read), on a
+supply pin off its net, and on the floorplan check (utilization within two
+points of 54%, macro orientation R0 or MY, keep-outs, pins on the south edge
+on M5 in the order of ``flow/hsr_pipe/pins.txt``, routing layers, chain
+balance). Each was seen to fail once: an SDC naming ``no_such_port`` stopped
+with STA-366, a run timing the func mode alone failed on the four chain-head
+flops, and a copy of the database with one macro turned R180 and two pins
+swapped failed the macros, pin_edges and pins items. The supply check caught
+6,560 unconnected supply pins on buffers added in global placement, which the
+placement script now connects.
+
 Not run
 -------
 

@@ -63,13 +63,16 @@ set m4_tracks [expr {1.0 / [um [[$tech findLayer M4] getPitch]]}]
 set m6_tracks [expr {1.0 / [um [[$tech findLayer M6] getPitch]]}]
 
 # OUTLINE
-# Edge margin e and the channel between the rows are 2.16 um (8 rows, 40
-# sites). The 2:1 outline with W = 4w + 3c + 2e and H = 2h + c_row + s + 2e
-# leaves the strip s = 2(w - h) + (3c - 2c_row - 2e)/2, so with the pipe frozen
-# the strip grows only with the channels c between the pipe columns: they
-# start at 2.16 um and widen until the strip holds its cell band and buses.
+# The 2:1 outline with W = 4w + 3c + 2e and H = 2h + c_row + s + 2e leaves
+# the strip s = 2(w - h) + (3c - 2c_row - 2e)/2, so with the pipe frozen the
+# strip grows only with the channels c between the pipe columns: they start
+# at 2.16 um and widen until the strip holds its cell band and buses.
+# The edge margin e is 2.16 um (8 rows, 40 sites). The channel between the
+# rows takes the north row's pin escapes, where each north pin climbs to M7
+# and nets under an M7 strap first step aside. At 2.16 um it overflowed at
+# the first global route, so it is 6.48 um (24 rows).
 set edge 2.16
-set row_channel 2.16
+set row_channel 6.48
 set channel_limit 12.0
 for {set channel 2.16} {$channel <= $channel_limit} {set channel [expr {$channel + $pipe_grid}]} {
     set column_pitch [snap_up [expr {$pipe_width + $channel}] $pipe_grid]

@@ -9,10 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # The strip's rows get M1 and M2 followpins, stacked straight up to M7. M7
-# straps (every 5.4 um, 12% of the M7 tracks) feed the pipes' M6 pins and
+# straps (one every 5.4 um, 12% of the M7 tracks) feed the pipes' M6 pins and
 # leave the north row's signals room to cross the south row. M8 and M9 spread
-# the current at 25 um, half the 50 um bump pitch, so every bump column has a
-# VDD and a VSS strap under its pads.
+# the current with each net every 25 um, half the 50 um bump pitch. The bump
+# sources and the strap offsets that line up with them come with the bump map.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

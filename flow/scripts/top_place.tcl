@@ -7,6 +7,14 @@ file mkdir $reports
 
 source [file dirname [info script]]/top_scan_swap.tcl
 
+# TIE CELLS
+# Synthesis leaves one TIEHI for every unused set pin of the TAP. Each load
+# gets a tie cell of its own, so no tie net spans the strip.
+foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+    set cell [lindex [get_lib_cells */[file dirname $port]] 0]
+    repair_tie_fanout [get_name [get_property $cell library]]/$port
+}
+
 # CELL BAND
 # Synthesized cells belong in the band under the routing channel. Global
 # placement keeps to the band only loosely, and the legalizer treats the
@@ -37,6 +45,28 @@ proc keep_in_band {} {
     return $moved
 }
 
+# optimize_mirroring stays out: it flipped a different number of cells in two
+# identical runs, and placement must repeat exactly. Where the band is full,
+# the legalizer keeps pushing a few synthesized cells into the channel, so the
+# last pass closes the channel to every cell with a hard blockage that is
+# removed again afterwards.
+proc legalize {} {
+    global block channel
+    keep_in_band
+    detailed_placement
+    if {[keep_in_band]} {
+        detailed_placement
+    }
+    if {[keep_in_band]} {
+        set closed [odb::dbBlockage_create $block [$channel xMin] [$channel yMin] [$channel xMax] [$channel yMax]]
+        detailed_placement
+        odb::dbBlockage_destroy $closed
+    }
+    if {[keep_in_band]} {
+        error "top_place: synthesized cells remain in the routing channel after legalization"
+    }
+}
+
 # GLOBAL PLACEMENT
 # The band is sized for 54%. A target of 65% leaves room for the buffers that
 # timing-driven placement adds.
@@ -48,18 +78,16 @@ source [file dirname [info script]]/top_scan_stitch.tcl
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # DETAILED PLACEMENT
-# optimize_mirroring stays out: it flipped a different number of cells in two
-# identical runs, and placement must repeat exactly.
-keep_in_band
-detailed_placement
-for {set pass 0} {$pass < 3 && [keep_in_band]} {incr pass} {
-    detailed_placement
-}
-if {[keep_in_band]} {
-    error "top_place: synthesized cells remain in the routing channel after legalization"
-}
+legalize
+
+# Cells moved back into the band lengthen a few nets, so the legal placement
+# gets one more round of repair.
+estimate_parasitics -placement
+repair_design
+legalize
 check_placement -verbose
 global_connect
 foreach net {VDD VSS} {
