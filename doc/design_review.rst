@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by working concrete cases
 through it: ordinary traffic, limits, errors, mode changes, and the area, pin,
 timing, clock and power budgets. Each finding below has the case that failed
 and the fix that the specification now carries. A second review of the plan added
-S1 to S3.
+S1 to S3, and P1 to P3 are faults in the plan that the first runs showed.
 
 Bench runs are named by their ``+test=`` names. The other evidence is a run of
 the flow or of sign-off.
@@ -118,7 +118,7 @@ the flow or of sign-off.
      - Strip height from the track count, pipe width and height derived and
        frozen before the pipe is hardened, top cells in placement regions
        sized for 54% and the rest of the strip a routing channel.
-     - top global route (overflow)
+     - top global route: no overflow in the strip (``runs/top_place.rst``)
    * - R11
      - The macro's Liberty gives 1.345 pJ on each edge of ``rclk`` and
        ``wclk``, 5.4 mW at 1 GHz, and sign-off adds the 1.5 mW of the
@@ -182,3 +182,28 @@ the flow or of sign-off.
      - ``mbist_fail`` (a write-mask bit of ``u_pipe3.u_depth_ram0`` held at
        1 in the macro model, named by the BIST at address 0). The scan shift
        simulation that exercises the observation flops is not written yet.
+   * - P1
+     - Found at the first synthesis. The pipe has 5,068 flops against about
+       2,900 planned (port registers and command FIFO, the bitmap, lane
+       multiples, forwarding copies, segment flags), so the planned 100.5 x
+       92 um pipe would start far above 54%.
+     - medium
+     - The pipe outline is derived from the measured count at SDFHx1 flop area
+       and frozen at 117.828 x 109.200 um before the pipe is hardened.
+     - pipe floorplan run, ``make pipe-check``
+   * - P2
+     - Found at the top's first global route. With 2.3 um between the pipe
+       rows, the north pipes' pins climbing to M7 and the nets that step
+       aside under the M7 straps overflowed by 41,940.
+     - high
+     - The gap between the rows is 6.63 um and the column channels widen to
+       10.476 um to keep the outline 2:1. Overflow falls to 4,727, in single
+       columns over the south pipes and none in the strip.
+     - top global route (``runs/top_place.rst``)
+   * - P3
+     - Found at the top floorplan. A 16 um strip sized for the buses alone
+       leaves no room for the top's 6,407 flops and their logic at 54%.
+     - medium
+     - The strip is 24.03 um: a 12.96 um cell band and an 11.07 um routing
+       channel, sized from the track count with the band's own wiring.
+     - top floorplan run, ``make top-check``

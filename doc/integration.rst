@@ -50,9 +50,9 @@ on it is an estimate.
 Size and placement
 ------------------
 
-The unit is 482.76 x 241.38 um, a 2:1 outline derived from the pipe's frozen
+The unit is 507.06 x 253.53 um, a 2:1 outline derived from the pipe's frozen
 outline (the specification, section Unit outline), with every signal pin on the
-south edge. The top's floorplan run confirms it. Signals use M1 to M7 and the power grid uses M7 to M9, so chip-level
+south edge. Signals use M1 to M7 and the power grid uses M7 to M9, so chip-level
 routing must not cross the unit. The south edge must face the fabric spine,
 whose bit order the pin file follows. The pin file is held by CI and changes
 only with the spine.

@@ -606,9 +606,11 @@ and 1 it carries:
 
 The strip routes east-west on M4 (48 nm pitch, 20.8 tracks a um) and M6
 (64 nm, 15.6 tracks a um), 36.5 tracks a um together. At 60% track use this
-count needs s = 369 / (36.5 x 0.6) = 16.9 um. The floorplan script sizes its
-floor for 350 nets (16.0 um), and the unit outline leaves s = 16.2 um, where
-369 nets use 62% of the tracks. The top's first global route judges it.
+count needs s = 369 / (36.5 x 0.6) = 16.9 um for the buses alone. Over the
+cell band M4 is taken by the band's own wiring, so the floorplan script sizes
+the strip as (350 / 0.6 + 20.8 x band) / 36.5, which is 23.41 um with the
+12.96 um band, and makes it 24.03 um. The top's global route found no overflow
+in the strip.
 
 Two conditions keep the count at this figure:
 
@@ -620,18 +622,20 @@ Two conditions keep the count at this figure:
   pipe. Chains 0 to 7 would add up to 16 nets if their segments came from the
   middle of the strip.
 
-If the strip must grow, the pipe is not reopened. With w and h fixed, widening
-the plain channels by 2 um keeps the 2:1 outline and adds 1 um to the strip, so
-channels at their 12 um limit allow a strip of about 21 um.
+The strip grows without reopening the pipe. With w and h fixed, widening the
+plain channels between columns by 2 um keeps the 2:1 outline and adds 1.5 um
+to the strip, and the script widens them until the strip fits, stopping at the
+12 um limit.
 
 The strip also holds every top cell, in a band along the south edge sized for
 54%, with the rest of the strip a routing channel whose soft blockage admits
 repair buffers. The top's RTL has about 7,100 flops, most of them in the context
 FIFOs (about 2,370) and in the registers of the input, fetch and dispatch paths.
 At the pipe's average of 0.10 um2 a logic cell and 16,000 cells, the top needs
-about 3,500 um2 and a band of about 13.5 um, so the buses run over the band for
-most of the strip's height. The top synthesis gives the real figure, and the
-floorplan script stops if the band would not fit in the strip.
+about 3,500 um2 and a band of about 13.5 um. The top synthesis gave 18,990
+cells with 6,407 flops and 3,548.5 um2 at SDFHx1 flop area, a band of 12.96 um
+at 54%, and the routing channel above it is 11.07 um. The floorplan script
+stops if the band would not fit in the strip.
 
 Pipe outline
 ~~~~~~~~~~~~
@@ -685,10 +689,12 @@ W = 2H gives
 
    w = h + (2s + 2e - c) / 4
 
-The floorplan uses c and e of about 2.16 um (8 rows), so w = h + 8.63 um for a
-16.2 um strip, which the pipe outline above follows. The top's floorplan
-script snaps the column pitch to a multiple of 0.432 um (120.096 um), so that
-every pipe pin lands on a top M5 track, and the die to 0.54 um:
+The pipe outline was frozen with c and e of 2.16 um and a 16.2 um strip in
+mind, so w = h + 8.63 um. With the pipe fixed, the strip the top needs comes
+from wider channels: with c between columns, c_row between the rows and e at
+the edges, the 2:1 rule gives s = 2(w - h) + (3c - 2c_row - 2e) / 2. The
+top's floorplan script snaps the column pitch to a multiple of 0.432 um, so
+that every pipe pin lands on a top M5 track, and the die to 0.54 um:
 
 .. list-table:: Unit outline
    :header-rows: 1
@@ -698,20 +704,22 @@ every pipe pin lands on a top M5 track, and the die to 0.54 um:
    * - Pipe, w x h
      - 117.828 x 109.20
    * - Plain channel between columns, between rows
-     - 2.27, 2.31
+     - 10.476, 6.63
    * - Edge margin e
      - 2.16
    * - South strip s
-     - 16.20
+     - 24.03
    * - Unit, W x H
-     - 482.76 x 241.38
+     - 507.06 x 253.53
 
 The plain channels carry no top cells. Between the rows the channel takes the
 north pipes' pins up from M5 to M7, which runs south over the south pipes. M7 is
 vertical at 64 nm, so a 117.8 um pipe has about 1,840 tracks above it for the
-330 signal pins of the pipe behind it and the top's M7 straps. That needs only
-the via stacks, so the channels are about 2.3 um, 9.7 um inside the 12 um
-limit.
+330 signal pins of the pipe behind it and the top's M7 straps. At 2.3 um the
+channel between the rows overflowed at the first global route (41,940), where
+the pins climb to M7 and the nets under an M7 strap step aside, so it is
+6.63 um, and the overflow fell to 4,727, in single columns over the south
+pipes.
 
 The longest wire from the top's logic to a pipe port is about 350 um, from the
 distributor at the centre of the strip to the far end of a corner pipe's edge.
@@ -847,7 +855,7 @@ M8 and M9 straps at 25 um, half the bump pitch. Bumps at 50 um pitch cover the
 unit, VDD and VSS in a checkerboard. They are the top's power sources, given as
 the bump pads' footprints on the M9 straps at the bump positions and nowhere
 else. A checkerboard at 50 um pitch has one VDD bump in each 5,000 um2, so the
-482.76 x 241.38 um unit has about 23 VDD bumps.
+507.06 x 253.53 um unit has about 26 VDD bumps.
 
 IR drop
 ~~~~~~~
@@ -975,7 +983,7 @@ clocks, so it is an estimate.
      - 54.73% utilization (pipe placement)
    * - Unit outline
      - 2:1
-     - 498.420 x 249.210 um (top floorplan)
+     - 507.06 x 253.53 um (top floorplan)
    * - Utilization at start
      - 54% at both levels
      - 54.73% pipe, 54.75% top (floorplan checks on the placed databases)

@@ -40,28 +40,29 @@ only data paths.
      - not run
      - not run
      - 5,102.5
-   * - `top_groute_1 <top_place.rst>`_
-     - working tree before 2f20916
-     - hsr
-     - global route, stopped
-     - 
-     - 
-     - 
-     - none reported
-     - not run
-     - 
    * - `top_place_1 <top_place.rst>`_
      - 2f20916
      - hsr
-     - placement
+     - global route (10 rounds)
      - +42.7
      - 0
      - +13.3
+     - 41,940
      - not run
+     - 3,548.5
+   * - `top_place_2 <top_place.rst>`_
+     - 92d86ad
+     - hsr
+     - global route (10 rounds)
+     - +40.2
+     - 0
+     - +13.3
+     - 4,727
      - not run
      - 3,548.5
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
-included, as the floorplan's utilization does. The runs of 2f20916 are the
-flow stages of ``make ci`` in a clean clone of that commit, followed by
-``make pipe-timing`` and ``make top-timing`` (one session a mode).
+included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad
+are the flow stages of ``make ci`` in a clean clone of that commit, followed
+by ``make pipe-timing``, ``make top-timing`` (one session a mode) and, for the
+top, ``make top-groute``.
