@@ -8,15 +8,17 @@ fill, extraction and GDS (``make pipe-final``), and the hand-off views from
 the final database (``make pipe-views``). Repair loads the SS and FF views in
 one session, so setup is repaired at SS and hold at FF. Every OpenROAD
 session ran with 6 threads (``THREADS=6``). Three passes were run on the
-working tree after 49957e1:
+working tree after 49957e1, and a fourth after e05e513:
 
 * ``pipe_route_1`` started from a placement made with 8 threads and stopped
   in detailed routing (DRT-0255).
 * ``pipe_route_2`` started from a new floorplan and went through GDS, the
   views and the full sign-off run.
 * ``pipe_route_3`` started from a second floorplan, with the macro clock
-  buffers moved and more hold margin at global route, and is the one
-  recorded below.
+  buffers moved and more hold margin at global route.
+* ``pipe_route_4`` reran ``pipe_route_3`` from global route on the same
+  clock tree, with hold repaired to 16 ps and the setup paths recovered
+  after extraction, and is the current database (last section).
 
 .. image:: img/hsr_pipe_route.png
    :width: 400
@@ -217,6 +219,137 @@ Wall-clock times on the shared machine, 6 threads: floorplan and grid
 1.5, global route with repair 7 (pin access 3), detailed route 46, fill,
 extraction, GDS and picture 3, the three views 1 each.
 
+Hold margin at FF
+-----------------
+
+``pipe_route_3`` kept only 3.3 ps of hold at FF after extraction, short of
+the 5 ps that a block keeps for flat timing at the top. Three endpoints were
+under 5 ps, all at FF, and global route had repaired each of them to about
+10 ps::
+
+  u_depth_ram1.u_macro/wdata_in[12]                  3.3 ps, 11.5 at global route
+  u_cmd_input.g_entry[1].stored[236]$_DFF_P_/SI      3.6 ps,  9.8 at global route
+  u_step.edge_row[62]$_DFFE_PP_/SI                   4.7 ps, 10.2 at global route
+
+No endpoint was under 7 ps at SS or TT. Extraction does not shift hold one
+way. Over the 6,646 endpoints within 30 ps of hold at FF it moved the slack
+by +0.1 ps on average, 5% of them lost more than 3.2 ps and the worst lost
+10.3 ps, so the endpoints that repair had left at the margin and that drew
+a large loss came out lowest. The write inputs of ``u_depth_ram1`` lost
+5.6 ps on average, since extraction brought their data 19.8 ps earlier and
+the macro's clock only 14.2 ps earlier. At the other macros the clock moved
+within 2.6 ps of the data or gained more.
+
+Global route now repairs hold to 16 ps, the 5 ps kept plus the worst loss
+seen. That took 2,199 hold buffers in place of 665, and cell area grew by
+2.1%. With the new routing, setup at SS fell from +49.0 to +48.3 ps in
+sign-off, on the enable of the clock gate ``u_cmd_input.u_next_gate``, whose
+path carries no hold buffer. The final stage therefore swaps the logic cells on paths under 55 ps at SS
+to their SLVT twins once the parasitics are extracted. A twin has the same
+footprint and pins, so the wiring and the parasitics stand. Extraction has
+dropped the router's patches from the database in the session by then, so
+the swaps are made again in the database written before it, and the DEF is
+written anew for the GDS. 68 cells were swapped, which raised setup at SS
+from +48.3 to +58.5 ps and left hold as it was.
+
+Sign-off figures of the two passes, in ps (func, capture and mbist agree,
+and shift has the same hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, pipe_route_3
+     - Setup, pipe_route_4
+     - Hold, pipe_route_3
+     - Hold, pipe_route_4
+   * - SS
+     - +49.0
+     - +58.5
+     - +10.4
+     - +16.6
+   * - TT
+     - +146.8
+     - +152.3
+     - +7.6
+     - +14.3
+   * - FF
+     - +201.3
+     - +204.3
+     - +3.3
+     - +8.8
+   * - SS, shift
+     - +811.2
+     - +808.6
+     - +10.4
+     - +16.6
+
+The lowest hold is still at the write inputs of ``u_depth_ram1``
+(``wdata_in[7]``, 8.8 ps at FF). Other figures of the two passes, from the
+stage logs and the sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pipe_route_3
+     - pipe_route_4
+   * - Hold margin at global route (ps)
+     - 10
+     - 16
+   * - Endpoints under it, hold buffers added
+     - 672, 665
+     - 2,346, 2,199
+   * - Global route, after repair: setup, hold (ps)
+     - +18.1, +9.6
+     - +16.4, +14.8
+   * - Detailed-route violations by iteration
+     - 18,848, 4,562, 3,936, 181, 3, 1, 1, 0
+     - 18,680, 4,496, 4,229, 159, 6, 1, 1, 0
+   * - Placed cells, cell area
+     - 38,841, 5,371 um2
+     - 40,375, 5,483 um2
+   * - Utilization, SLVT share of the cells
+     - 60.0%, 14.60%
+     - 60.9%, 14.21%
+   * - Wire length, vias
+     - 238,156 um, 461,183
+     - 242,957 um, 472,944
+   * - Power at TT, static IR drop
+     - 19.65 mW, 0.32%
+     - 19.69 mW, 0.32%
+   * - clk mean register arrival, SS / TT / FF (ps)
+     - 261.3 / 192.1 / 153.8
+     - 261.9 / 192.6 / 154.2
+   * - clk skew, port-register skew, clock slew (ps)
+     - 44.3, 18.5, 30.4
+     - 43.4, 17.9, 33.1
+   * - DRC markers in rules that stock blocks break
+     - 14,263
+     - 14,783
+
+Wall-clock times on the shared machine (load 13 to 14), 6 threads: global
+route with repair 13 minutes, most of the increase in hold repair, detailed
+route 48.5, fill, extraction, setup recovery, GDS and picture 2.5, the three
+views 1 each, and each sign-off run 14 to 16.
+
+Sign-off of pipe_route_4
+------------------------
+
+``signoff run signoff/hsr_pipe.toml`` on the final database passed 27 checks
+and failed only ``record``, since cell area (5,483.3 against 5,371.5 um2)
+and wire length (242,960 against 238,160 um) had moved just over the 2%
+allowed::
+
+  fail cell_area_um2: 5483.3, recorded as 5371.5 (within 107)
+  fail wire_length_um: 2.4296e+05, recorded as 2.3816e+05 (within 4.76e+03)
+
+A run on the same layout before the recovery step was added gave the same
+verdict, with setup at +48.3 ps. ``signoff run signoff/hsr_pipe.toml
+--record`` then gave ``SIGNOFF PASS hsr_pipe: 27 passed`` in 16 minutes and
+wrote the new figures to ``runs/signoff.csv``. TNS is zero in every mode at
+every corner.
+
 Checks
 ------
 
@@ -231,10 +364,9 @@ and exit status 1, which the Makefile turns into a failed target.
 Not run or unmet
 ----------------
 
-* Hold at FF is +3.3 ps in the block, short of the 5 ps that flat timing at
-  the top needs, since it reads hold inside a block 4 to 6 ps worse.
-  Extraction took 6.3 ps from the global-route estimate. It is listed in
-  ``signoff/pending``.
+* Hold at FF is +8.8 ps in the block (``pipe_route_4``). The 4 to 6 ps
+  that flat timing takes from it was measured on an earlier pair of
+  databases, and flat timing has not been run with this one.
 * Timing through the macros rests on their typical-only view and is an
   estimate, and so are the macros' power and the IR drop.
 * DRC ran on 36 of the die's 132 windows.

@@ -78,10 +78,11 @@ set hold_margin 5
 set setup_margin 10
 
 # ROUTING
-# Extracted hold at FF came out 4 to 6 ps below the global-route estimate,
-# so hold is repaired to 10 ps there.
+# Extraction moves hold at FF by up to 10.3 ps either way from the
+# global-route estimate, endpoint by endpoint, so hold is repaired to 16 ps
+# there to keep 5 ps after extraction.
 set groute_adjustment 0.25
-set groute_hold_margin 10
+set groute_hold_margin 16
 
 # FILL
 # Plain fillers only, since decaps placed after routing can break spacing to
@@ -91,3 +92,10 @@ set fill_masters {}
 foreach vt {L R SL} {
     lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# SETUP RECOVERY
+# Setup at SS after extraction moves by a few ps from one routing of the
+# netlist to the next. The logic on paths under 55 ps is swapped to SLVT
+# once extracted, which takes a few dozen cells and no new wiring.
+set recovery_setup_slack 55
+set recovery_rounds 4

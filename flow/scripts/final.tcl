@@ -18,12 +18,11 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $reports/6_final_$net.rpt
 }
 
-# DATABASE AND NETLIST
+# DATABASE
 # extract_parasitics drops the router's patches from the database, so the
 # database and the DEF are written first.
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells [list $tap_master {*}$fill_masters] $build/6_final.v
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
@@ -36,6 +35,65 @@ write_spef $build/6_final.spef
 foreach corner $lib_corners {
     read_spef -corner $corner $build/6_final.spef
 }
+
+# SETUP RECOVERY
+# Each logic cell on a path under the target takes its SLVT twin, which has
+# the same footprint and pins, so the wiring and the parasitics stand.
+proc clocked {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set block [ord::get_db_block]
+set swaps [dict create]
+puts [format "setup before recovery: %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+for {set round 1} {$round <= $recovery_rounds} {incr round} {
+    set count 0
+    foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                          -slack_max $recovery_setup_slack] {
+        foreach pin [[$path_end path] pins] {
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $swaps [$inst getName]] || [clocked $inst]
+                || ![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]
+                || [regexp {^(DFF|SDF|ICG|DLL|DHL)} $base]} {
+                continue
+            }
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+            dict set swaps [$inst getName] ${base}_ASAP7_75t_SL
+            incr count
+        }
+    }
+    puts [format "setup recovery round %d: %d cells to SLVT, setup %.1f ps" $round $count \
+        [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    if {!$count} {
+        break
+    }
+}
+
+# The swaps are made again on the written database, which keeps the
+# patches, and its DEF is written anew for the GDS.
+if {[dict size $swaps]} {
+    set written [odb::dbDatabase_create]
+    odb::read_db $written $build/6_final.odb
+    set written_block [[$written getChip] getBlock]
+    dict for {name master} $swaps {
+        [$written_block findInst $name] swapMaster [$written findMaster $master]
+    }
+    odb::write_db $written $build/6_final.odb
+    odb::write_def $written_block $build/6_final.def
+    odb::dbDatabase_destroy $written
+}
+write_verilog -remove_cells [list $tap_master {*}$fill_masters] $build/6_final.v
+
 report_design_area
 report_worst_slack -max
 report_tns -max
