@@ -162,6 +162,7 @@ clean-pipe:
 -include flow/hsr/hsr.mk
 -include scripts/checks_sim.mk
 -include scripts/checks_analysis.mk
+-include scripts/views_top.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

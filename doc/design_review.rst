@@ -250,7 +250,8 @@ the flow or of sign-off.
        flop are bounded by the pipe's SDC, but the top's SDC does not repeat
        those bounds, so flat timing reads them as ordinary one-cycle paths.
      - medium
-     - Open: the flat run applies each pipe's own bounds to its eight copies.
-       The top's SDC cannot name them, because sign-off reads the pipe as a
-       view and fails a name that matches nothing.
+     - Closed: the flat run reads the pipe's SDC of each mode and sets every
+       exception in it on each of the eight instances, with its reason. The
+       top's SDC cannot name them, because sign-off reads the pipe as a view
+       and fails a name that matches nothing.
      - ``make flat-timing``

@@ -17,14 +17,16 @@ FLAT_CORNERS := ss ff
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 FLAT_SUMMARIES := $(foreach session,$(FLAT_SESSIONS),$(ANALYSIS)/flat_$(session).txt)
 FLAT_INPUTS := $(filter-out none,$(FLAT_TOP_NETLIST) $(FLAT_PIPE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PIPE_SPEF)) \
-	$(FLAT_MACRO_LIB) flow/sdc/hsr.sdc $(foreach mode,$(FLAT_MODES),flow/sdc/hsr_$(mode).sdc)
+	$(FLAT_MACRO_LIB) flow/sdc/hsr.sdc $(foreach mode,$(FLAT_MODES),flow/sdc/hsr_$(mode).sdc) \
+	flow/sdc/clocks.tcl flow/sdc/hsr_pipe.sdc $(foreach mode,$(FLAT_MODES),flow/sdc/hsr_pipe_$(mode).sdc)
 
 .PHONY: flat-timing skew slvt-util analysis
 analysis: flat-timing skew slvt-util
 
 # One sta session for each mode and corner. A session that finds a failing
 # figure still writes its summary; one that cannot read its inputs writes none.
-# Missing inputs are left to the scripts, which name them.
+# Missing inputs are left to the scripts, which name them. Each session also
+# lists the pipe's exceptions that it set on the instances, with their reasons.
 $(ANALYSIS)/flat_%.txt: scripts/flat_timing.tcl $(wildcard $(FLAT_INPUTS))
 	mkdir -p $(@D)
 	rm -f $@

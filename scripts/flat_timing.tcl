@@ -7,6 +7,7 @@ set top_spef $::env(FLAT_TOP_SPEF)
 set pipe_spef $::env(FLAT_PIPE_SPEF)
 set macro_lib $::env(FLAT_MACRO_LIB)
 set sdc_file flow/sdc/hsr_$mode.sdc
+set pipe_sdc flow/sdc/hsr_pipe_$mode.sdc
 if {$mode ni {func shift capture mbist}} {
     error "flat_timing: unknown mode '$mode'"
 }
@@ -17,7 +18,7 @@ if {$corner ni {SS FF}} {
 # Both parasitics files are needed unless both are named "none", which times
 # every wire as zero and is only good for trying the script on placed netlists.
 set with_spef [expr {!($top_spef eq "none" && $pipe_spef eq "none")}]
-set inputs [list $top_netlist $pipe_netlist $macro_lib $sdc_file]
+set inputs [list $top_netlist $pipe_netlist $macro_lib $sdc_file $pipe_sdc]
 if {$with_spef} {
     lappend inputs $top_spef $pipe_spef
 }
@@ -87,6 +88,423 @@ if {$mode eq "shift"} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# PIPE EXCEPTIONS
+# Sign-off reads each pipe as a view, so the top's SDC cannot name the paths
+# that the pipe's own SDC bounds or drops, such as its tck-to-clk
+# synchronizers and its scan ports at speed. The pipe's SDC for this mode is
+# read in an interpreter of its own, which keeps its exceptions, port clocks
+# and case values and applies nothing else. Each exception is then set on
+# every pipe instance under the reason written above it.
+set first_pipe [lindex $pipes 0]
+proc port_name {pin} {
+    return [string range [get_full_name $pin] [string length $::first_pipe/] end]
+}
+set pipe_ports {}
+foreach pin [get_pins $first_pipe/*] {
+    dict set pipe_ports [port_name $pin] [get_property $pin direction]
+}
+
+proc match_pipe_ports {pattern} {
+    return [lmap pin [get_pins -quiet $::first_pipe/$pattern] {port_name $pin}]
+}
+set pipe_records {}
+proc record_pipe_constraint {command file line arguments} {
+    set file [string map [list [pwd]/ ""] $file]
+    lappend ::pipe_records [list $command $file $line $arguments]
+}
+
+set reader [interp create]
+interp alias $reader match_ports {} match_pipe_ports
+interp alias $reader record {} record_pipe_constraint
+$reader eval [list set pipe_ports $pipe_ports]
+$reader eval [list set sdc_dir [file dirname $pipe_sdc]]
+$reader eval {
+    set clock_tree_built 1
+    set clocks {}
+
+    # OBJECTS
+    proc objects {kind names} {
+        return [lmap name $names {list $kind $name}]
+    }
+    proc get_ports {args} {
+        set quiet [expr {[lindex $args 0] eq "-quiet"}]
+        if {[llength $args] != $quiet + 1} {
+            error "get_ports $args: only -quiet and one list of names are read"
+        }
+        set found {}
+        foreach pattern [lindex $args $quiet] {
+            set names [match_ports $pattern]
+            if {![llength $names] && !$quiet} {
+                error "get_ports: no pipe port matches $pattern"
+            }
+            lappend found {*}[objects port $names]
+        }
+        return $found
+    }
+    proc all_inputs {} {
+        return [objects port [dict keys [dict filter $::pipe_ports value input]]]
+    }
+    proc all_outputs {} {
+        return [objects port [dict keys [dict filter $::pipe_ports value output]]]
+    }
+    proc get_clocks {names} {
+        foreach name $names {
+            if {![dict exists $::clocks $name]} {
+                error "get_clocks: the pipe has no clock $name"
+            }
+        }
+        return [objects clock $names]
+    }
+    proc all_clocks {} {
+        return [objects clock [dict keys $::clocks]]
+    }
+    proc get_lib_cells {patterns} {
+        return [objects lib_cell $patterns]
+    }
+    proc get_full_name {object} {
+        return [lindex $object 1]
+    }
+
+    # COMMANDS
+    proc create_clock {args} {
+        set name_index [lsearch -exact $args -name]
+        set source [lindex $args end]
+        if {$name_index < 0 || [llength $source] != 1 || [lindex $source 0 0] ne "port"} {
+            error "create_clock $args: a named clock on one port is expected"
+        }
+        dict set ::clocks [lindex $args $name_index+1] [lindex $source 0 1]
+    }
+    # Clock settings, derates, drivers and loads come from the top's SDC.
+    foreach command {set_clock_uncertainty set_propagated_clock set_timing_derate set_driving_cell set_load} {
+        proc $command {args} {}
+    }
+    foreach command {set_input_delay set_output_delay set_case_analysis
+                     set_false_path set_max_delay set_min_delay set_multicycle_path} {
+        proc $command {args} [string map [list COMMAND $command] {
+            set caller [info frame -1]
+            record COMMAND [dict get $caller file] [dict get $caller line] $args
+        }]
+    }
+
+    # The port budgets are not copied, so the helper that places them at the
+    # pipe's mean clock arrival is not read and each budget keeps its clock.
+    proc at_mean_arrival {clock} {
+        return [list -clock $clock]
+    }
+    rename source tcl_source
+    proc source {file} {
+        if {$file eq "/opt/signoff/sdc.tcl"} {
+            return
+        }
+        if {[file dirname $file] ne $::sdc_dir} {
+            error "source $file: only the pipe's SDC folder is read"
+        }
+        uplevel 1 [list tcl_source $file]
+    }
+}
+$reader eval [list source $pipe_sdc]
+set pipe_clocks [$reader eval {set clocks}]
+interp delete $reader
+
+# The comment block above an exception, or above the first of a run of
+# commands, gives its reason. Section labels in capitals are left out.
+proc written_reason {file line} {
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set index [expr {$line - 2}]
+    while {$index >= 0 && [regexp {^\s*[^#\s]} [lindex $lines $index]] && ![regexp {[\{\}]\s*$} [lindex $lines $index]]} {
+        incr index -1
+    }
+    set reason {}
+    while {$index >= 0 && [regexp {^\s*#\s?(.*)$} [lindex $lines $index] -> text]} {
+        if {![regexp {^[A-Z0-9 ]+$} $text]} {
+            set reason [linsert $reason 0 [string trim $text]]
+        }
+        incr index -1
+    }
+    if {![llength $reason]} {
+        error "flat_timing: the exception at $file line $line has no written reason"
+    }
+    return [join $reason " "]
+}
+
+set port_clocks {}
+set case_values {}
+set pipe_exceptions {}
+foreach record $pipe_records {
+    lassign $record command file line arguments
+    switch $command {
+        set_input_delay -
+        set_output_delay {
+            set clock_index [lsearch -exact $arguments -clock]
+            if {$clock_index < 0} {
+                error "flat_timing: $command at $file line $line names no clock"
+            }
+            foreach object [lindex $arguments end] {
+                if {[lindex $object 0] ne "port"} {
+                    error "flat_timing: $command at $file line $line is set on a [lindex $object 0]"
+                }
+                dict set port_clocks [lindex $object 1] [lindex $arguments $clock_index+1] 1
+            }
+        }
+        set_case_analysis {
+            lassign $arguments value objects
+            foreach object $objects {
+                dict set case_values [lindex $object 1] $value
+            }
+        }
+        default {
+            lappend pipe_exceptions [list $command $file $line $arguments [written_reason $file $line]]
+        }
+    }
+}
+if {![llength $pipe_exceptions]} {
+    error "flat_timing: $pipe_sdc sets no exception"
+}
+
+# The net outside an instance pin, and what drives it.
+proc outside_drivers {pin} {
+    set drivers {}
+    foreach net [get_nets -of_objects $pin] {
+        lappend drivers {*}[sta::net_driver_pins $net]
+    }
+    if {![llength $drivers]} {
+        error "flat_timing: nothing drives [get_full_name $pin]"
+    }
+    return $drivers
+}
+
+# The instance's port must carry the case value that the pipe's SDC assumes,
+# or the copied exceptions would belong to another mode.
+dict for {port value} $case_values {
+    foreach pipe $pipes {
+        foreach driver [outside_drivers [get_pins $pipe/$port]] {
+            set found [sta::pin_sim_logic_value $driver]
+            if {$found ne $value} {
+                error "flat_timing: the pipe's SDC holds $port at $value in $mode, $pipe/$port is $found here"
+            }
+        }
+    }
+}
+
+# Each pipe clock is the top's clock that reaches the port it is created on.
+# They are all found before the first exception is set, since each exception
+# clears the clock arrivals that this reads.
+set flat_clocks {}
+foreach pipe $pipes {
+    dict for {clock port} $pipe_clocks {
+        set names {}
+        foreach driver [outside_drivers [get_pins $pipe/$port]] {
+            foreach flat [get_property $driver clocks] {
+                dict set names [get_name $flat] 1
+            }
+        }
+        if {[dict size $names] != 1} {
+            error "flat_timing: $pipe/$port carries clocks {[dict keys $names]}, not one"
+        }
+        dict set flat_clocks $pipe,$clock [dict keys $names]
+    }
+}
+
+# The cells of each pipe instance that capture on each top clock. A clock
+# gate counts for its enable check.
+set pipe_set {}
+foreach pipe $pipes {
+    dict set pipe_set $pipe 1
+}
+proc pipe_of {name} {
+    set pipe [lindex [split $name /] 0]
+    return [expr {[dict exists $::pipe_set $pipe] ? $pipe : ""}]
+}
+set capture_cells {}
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    foreach cell [all_registers -clock $clock -cells] {
+        set pipe [pipe_of [get_full_name $cell]]
+        if {$pipe ne ""} {
+            dict lappend capture_cells $pipe,$clock_name $cell
+        }
+    }
+}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set pipe [pipe_of [get_full_name $gate]]
+    if {$pipe eq ""} {
+        continue
+    }
+    foreach clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks] {
+        dict lappend capture_cells $pipe,[get_name $clock] $gate
+    }
+}
+
+proc port_pins {pipe objects direction} {
+    set pins {}
+    foreach object $objects {
+        lassign $object kind port
+        if {$kind ne "port"} {
+            error "flat_timing: cannot copy a $kind to the pipe instances"
+        }
+        if {$direction ne "" && [dict get $::pipe_ports $port] ne $direction} {
+            error "flat_timing: pipe port $port is not an $direction"
+        }
+        lappend pins [get_pins $pipe/$port]
+    }
+    return $pins
+}
+
+proc split_objects {objects} {
+    set ports {}
+    set clocks {}
+    foreach object $objects {
+        switch [lindex $object 0] {
+            port {
+                lappend ports $object
+            }
+            clock {
+                lappend clocks [lindex $object 1]
+            }
+            default {
+                error "flat_timing: cannot copy a [lindex $object 0] to the pipe instances"
+            }
+        }
+    }
+    return [list $ports $clocks]
+}
+
+# A copy must stay inside its instance or cross its pins. A port becomes the
+# instance's pin in a -through list. A -from clock stays the top's clock,
+# which launches on either side of the pins. A -to clock becomes the
+# instance's cells on that clock, or the instance's outputs that the pipe's
+# SDC times against it on their way to the top's registers on that clock.
+# Each form is a -from list, leading and trailing -through lists, a -to list
+# and a label.
+proc copy_forms {pipe from to} {
+    lassign [split_objects $from] from_ports from_clocks
+    lassign [split_objects $to] to_ports to_clocks
+    set starts {}
+    if {[llength $from_ports]} {
+        lappend starts [list {} [port_pins $pipe $from_ports input] "through [llength $from_ports] input pins"]
+    }
+    if {[llength $from_clocks]} {
+        set clocks [lmap clock $from_clocks {dict get $::flat_clocks $pipe,$clock}]
+        lappend starts [list [get_clocks $clocks] {} "from $clocks"]
+    }
+    if {![llength $starts]} {
+        set starts [list [list {} {} ""]]
+    }
+
+    set ends {}
+    if {[llength $to_ports]} {
+        lappend ends [list [port_pins $pipe $to_ports output] {} "through [llength $to_ports] output pins"]
+    }
+    foreach clock $to_clocks {
+        set flat [dict get $::flat_clocks $pipe,$clock]
+        if {[dict exists $::capture_cells $pipe,$flat]} {
+            set cells [dict get $::capture_cells $pipe,$flat]
+            lappend ends [list {} $cells "to [llength $cells] $flat cells"]
+        }
+        set exits {}
+        dict for {port clocks} $::port_clocks {
+            if {[dict exists $clocks $clock] && [dict get $::pipe_ports $port] eq "output"} {
+                lappend exits [get_pins $pipe/$port]
+            }
+        }
+        if {[llength $exits]} {
+            lappend ends [list $exits [get_clocks $flat] "through [llength $exits] output pins to $flat"]
+        }
+    }
+    if {![llength $ends]} {
+        if {[llength $to]} {
+            return {}
+        }
+        if {![llength $from_ports]} {
+            error "flat_timing: an exception with neither ports nor -to would leave the pipe instances"
+        }
+        set ends [list [list {} {} ""]]
+    }
+
+    set forms {}
+    foreach start $starts {
+        foreach end $ends {
+            lassign $start start_objects start_through start_label
+            lassign $end end_through end_objects end_label
+            lappend forms [list $start_objects $start_through $end_through $end_objects "$start_label $end_label"]
+        }
+    }
+    return $forms
+}
+
+set exception_flags {
+    set_false_path {-setup -hold}
+    set_max_delay {-ignore_clock_latency}
+    set_min_delay {-ignore_clock_latency}
+    set_multicycle_path {-setup -hold -start -end}
+}
+set exception_log [open $out/${name}_pipe_exceptions.txt w]
+dict for {port value} $case_values {
+    puts $exception_log "set_case_analysis $value $port, found on every instance"
+}
+set copies 0
+foreach exception $pipe_exceptions {
+    lassign $exception command file line arguments reason
+    set flags {}
+    set value ""
+    set from {}
+    set throughs {}
+    set to {}
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+        set word [lindex $arguments $index]
+        switch -- $word {
+            -from {
+                set from [lindex $arguments [incr index]]
+            }
+            -to {
+                set to [lindex $arguments [incr index]]
+            }
+            -through {
+                lappend throughs [lindex $arguments [incr index]]
+            }
+            default {
+                if {$word in [dict get $exception_flags $command]} {
+                    lappend flags $word
+                } elseif {![string match -* $word] && $value eq "" && $command ne "set_false_path"} {
+                    set value $word
+                } else {
+                    error "flat_timing: cannot copy '$word' of $command at $file line $line"
+                }
+            }
+        }
+    }
+    puts $exception_log "[join [concat $command $flags $value]] at $file line $line: $reason"
+    foreach pipe $pipes {
+        set inner [lmap through $throughs {port_pins $pipe $through ""}]
+        set forms [copy_forms $pipe $from $to]
+        if {![llength $forms]} {
+            puts $exception_log "  $pipe holds no such path"
+        }
+        foreach form $forms {
+            lassign $form start_objects start_through end_through end_objects label
+            set options [list {*}$flags -comment $reason]
+            if {[llength $start_objects]} {
+                lappend options -from $start_objects
+            }
+            foreach through [list $start_through {*}$inner $end_through] {
+                if {[llength $through]} {
+                    lappend options -through $through
+                }
+            }
+            if {[llength $end_objects]} {
+                lappend options -to $end_objects
+            }
+            $command {*}$options {*}$value
+            puts $exception_log "  $pipe [string trim $label]"
+            incr copies
+        }
+    }
+}
+close $exception_log
+puts "flat_timing: [llength $pipe_exceptions] exceptions of $pipe_sdc set $copies times on [llength $pipes] pipes"
+
 # Taps, fill and decap have no Liberty view and link as empty boxes, which is
 # all they are to timing. The released clock gate enables each warn that
 # scan_en still drives them with 1. Any other warning fails.
@@ -122,7 +540,7 @@ proc reaches_nothing {name} {
     } else {
         return 0
     }
-    if {![llength $net]} {
+    if {![llength $net] || $net eq "NULL"} {
         return 1
     }
     return [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1}]
@@ -317,8 +735,8 @@ set skew_verdict [expr {[llength $skew_failures] ? "FAIL" : "PASS"}]
 set parasitics [expr {$with_spef ? "spef" : "none"}]
 set group_means [join [lmap group [dict keys $means] {format "%s_mean %.1f" $group [dict get $means $group]}]]
 set handle [open $summary_file w]
-puts $handle [format "timing %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f unconstrained %d unclocked %d parasitics %s %s" \
-    $mode $corner $wns(setup) $tns(setup) $wns(hold) $tns(hold) [llength $unconstrained] [llength $unclocked] $parasitics $timing_verdict]
+puts $handle [format "timing %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f unconstrained %d unclocked %d pipe_exceptions %d parasitics %s %s" \
+    $mode $corner $wns(setup) $tns(setup) $wns(hold) $tns(hold) [llength $unconstrained] [llength $unclocked] $copies $parasitics $timing_verdict]
 puts $handle [format "skew %s %s registers %d min %.1f max %.1f spread %.1f %s parasitics %s %s" \
     $mode $corner [llength $register_times] [lindex $earliest 0] [lindex $latest 0] $spread $group_means $parasitics $skew_verdict]
 close $handle
