@@ -2,10 +2,13 @@ include = ["signoff/hsr.limits.toml", "signoff/hsr_bumps.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+top = "build/hsr"
+
 [files]
-synth = "build/hsr/1_synth.v"
-odb = "build/hsr/6_final.odb"
-gds = "build/hsr/6_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 # Ports and modes that the specification gives no budget for: test ports at
 # speed, functional ports in shift, clocks and resets. They keep the drivers

@@ -26,5 +26,10 @@ export ADDITIONAL_LIBS = $(TOP_PIPE_LIB)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
+
+# Every flop keeps its RTL name and encoding, by which the sign-off
+# equivalence checks pair registers. So -nofsm leaves state registers as
+# written, and the hook maps the small arrays to flops word by word.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/hsr/synth_memories.tcl
