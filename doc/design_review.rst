@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by working concrete cases
 through it: ordinary traffic, limits, errors, mode changes, and the area, pin,
 timing, clock and power budgets. Each finding below has the case that failed
 and the fix that the specification now carries. A second review of the plan added
-S1 to S3, and P1 to P7 are faults in the plan that the runs showed.
+S1 to S3, and P1 to P11 are faults in the plan that the runs showed.
 
 Bench runs are named by their ``+test=`` names. The other evidence is a run of
 the flow or of sign-off.
@@ -241,9 +241,14 @@ the flow or of sign-off.
        registers is about 165 ps at SS against the 100 ps limit, and hold
        repair ran out of buffers.
      - high
-     - Open: the gated branches must be balanced against the free-running
-       ones and the pipes' branch equalised north to south before repair.
-     - ``make skew``, ``runs/top_route.rst``
+     - Partly closed: the clock tree stage puts delay buffers ahead of each
+       early subtree and each early group of registers, which takes the
+       top's registers from 101 ps to 60 ps of spread at SS on placement
+       estimates, and the pipes are balanced again at global route (P9).
+       Open: the spread across the hierarchy is still over 100 ps, because
+       a buffer is 30 to 55 ps and the pipes' branch has more wire than the
+       register tree, so SS and FF pull apart.
+     - ``make skew``, ``top_route_3`` (``runs/top_route.rst``)
    * - P7
      - Found by flat timing. Inside a pipe the tck-to-clk synchronizers and
        the half-cycle path from each lockup latch into the pipe's first chain
@@ -255,3 +260,46 @@ the flow or of sign-off.
        top's SDC cannot name them, because sign-off reads the pipe as a view
        and fails a name that matches nothing.
      - ``make flat-timing``
+   * - P8
+     - Found at the top's detailed route. The followpin rails joined the
+       0.544 um M7 straps through full via arrays, which left a 0.54 um pad
+       on M3 to M6 at every rail under every strap. After two rounds 1,167
+       of the 1,463 M3 markers lay within 0.6 um of an M7 strap and 1,146 of
+       the 2,821 markers touched VDD or VSS, so routing could not converge.
+     - high
+     - The rail-to-M7 stacks take two cuts across each strap.
+     - ``runs/top_route.rst`` (markers of the two rounds on ``top_route_2``)
+   * - P9
+     - Found at the top's global route. The lockup latches sat at the ends
+       of their top segments, up to 115 um from their pipe's clock leaf,
+       and pulled the pipes' clock nets along the strip on M2 and M4. On
+       routed wires the north pipes' flops then saw the clock up to 205 ps
+       after the top's registers, against about 30 ps on the placement
+       estimate the tree had been balanced on, and hold at the pipes' inputs
+       read -177 ps.
+     - high
+     - Each lockup latch moves beside its pipe's clock leaf, and the pipes
+       are balanced again at global route on the routed wires. The pipes'
+       flops then lie within 50 ps of the top's registers' mean at SS and FF.
+     - ``top_route_3`` (``runs/top_route.rst``)
+   * - P10
+     - Found at the top's global route. The raw reset's input delay was set
+       against the registers' mean clock arrival, and its bound ignores
+       clock latency, so the mean arrival (about 540 ps) counted on the
+       launch side alone and the reset gate into ``prim_ready`` read -330 ps.
+     - medium
+     - The asynchronous resets' input delays count from the clock edge at
+       the port. The gate path then has +150 ps.
+     - ``top_route_3``
+   * - P11
+     - Found at the top's global route. Hold repair after the tree adds
+       about 5,500 buffers, 1,150 of them in the band's bottom microns next
+       to the input pins, and fills the cell band to 70 to 90%. With a 25%
+       reserve on M2 to M7 the global router then needed 50 extra rounds and
+       detoured nets by hundreds of microns (a 1.6 ns wire into a pipe's
+       ``cmd_data`` pin).
+     - high
+     - The reserve is 15%, and the global route has no overflow without
+       extra rounds. Open: the band's density itself, which the register
+       tree's spread and the OCV on the input ports set.
+     - ``top_route_3``

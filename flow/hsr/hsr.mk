@@ -40,8 +40,10 @@ flow/hsr/bumps.txt signoff/hsr_bumps.toml &: flow/hsr/make_bumps.tcl
 # DFFHQx4 added: it has no scan twin, and DFFHQN is swapped for SDFH later.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-$(TOP_BUILD)/1_synth.v: flow/hsr/config.mk $(TOP_RTL) $(TOP_SDC) $(TOP_PIPE_LEF) $(TOP_PIPE_LIB)
+# ORFS rebuilds only on its own inputs' dates, so its results go first.
+$(TOP_BUILD)/1_synth.v: flow/hsr/config.mk flow/hsr/synth_memories.tcl $(TOP_RTL) $(TOP_SDC) $(TOP_PIPE_LEF) $(TOP_PIPE_LIB)
 	mkdir -p $(TOP_REPORTS)
+	rm -rf $(TOP_BUILD)/orfs
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/hsr/config.mk \
 	    WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs TOP_PIPE_LEF=$(TOP_PIPE_LEF) \
 	    TOP_PIPE_LIB=$(TOP_PIPE_LIB) NUM_CORES=$(TOP_THREADS) \
@@ -75,7 +77,7 @@ $(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/4_place.odb flow/scripts/top_groute.tcl 
 # before the pipe's clock tree.
 TOP_REPAIR ?= 1
 TOP_LATE_ENV = $(TOP_ENV) TOP_CORNERS="SS FF" TOP_SDC=flow/sdc/hsr_flow.sdc TOP_REPAIR=$(TOP_REPAIR)
-TOP_LATE_LIBS = $(TOP_LIBS) $(TOP_PIPE_VIEWS)/hsr_pipe_ff.lib $(TOP_SDC)
+TOP_LATE_LIBS = $(TOP_LIBS) flow/scripts/top_clock.tcl $(TOP_PIPE_VIEWS)/hsr_pipe_ff.lib $(TOP_SDC)
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/scripts/top_cts.tcl $(TOP_LATE_LIBS)
 	$(TOP_LATE_ENV) TOP_DB=$< TOP_OUT=$@ \

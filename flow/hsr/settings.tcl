@@ -6,6 +6,7 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 set pin_file flow/hsr/pins.txt
+set column_channel 10.476
 set pin_layer M5
 
 set min_routing_layer M2
@@ -28,10 +29,21 @@ set pipe_leaf_buffer BUFx24_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_limit 40
 
+# Delay taken for one BUFx4 in each round of balancing the register tree,
+# at SS. A branch is delayed by a whole buffer when it lacks that much.
+set balance_steps {55.0 55.0 55.0 45.0}
+set balance_tolerance 0.0
+
+# A BUFx4 adds about 45 ps at SS and 27 ps at FF. The pipes are balanced
+# again at global route on the mean of their offsets at both corners, so
+# there a buffer counts as 36 ps.
+set route_balance_step 36.0
+
 # Hold at the pipes' pins comes from their views, which flat timing reads a
 # few ps worse, so the top repairs hold to 10 ps.
 set hold_margin 10
 set setup_margin 0
+set hold_buffer_percent 40
 
 # ROUTING
 # The global router takes M7 over a pipe as blocked while M7 is its top
@@ -40,7 +52,7 @@ set setup_margin 0
 # there, which opens M7 over the pipes and guides no signal onto M8. The
 # detailed router stops at M7.
 set groute_top_layer M8
-set groute_adjustment 0.25
+set groute_adjustment 0.15
 
 # FILL
 # Plain fillers only, since decaps placed after routing can break spacing to

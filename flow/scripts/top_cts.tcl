@@ -6,10 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(TOP_REPORTS)
 file mkdir $reports
-
-proc um {value} { return [expr {$value / double($::dbu)}] }
-proc dbu {value} { return [expr {round($value * $::dbu)}] }
-proc centre {box} { return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] }
+source [file dirname [info script]]/top_clock.tcl
 
 # PIPE CLOCK PINS OFF THE TREE
 # Left on clk, the pipes would get a macro tree of their own, balanced only
@@ -42,6 +39,135 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# REGISTER TREE BALANCE
+# The tree builder leaves the branches behind the clock gates up to about
+# 110 ps later than the free registers at SS. Delay buffers go in ahead of
+# each early subtree, as high in the tree as its latest register allows, and
+# ahead of early registers that share a net with later ones, so that every
+# register comes within one buffer delay of the latest. The arrival is the
+# late one at SS, and the tck tree is left alone. A buffer adds 30 to 55 ps
+# with its wire, so the first rounds count 55 ps a buffer and never
+# overshoot, and the last ones close the rest.
+# The tree as parent nets, with the registers (and lockup latches) under clk.
+proc register_tree {} {
+    global block clock_root
+    set parent [dict create]
+    set sinks [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        set net [$clock_pin getNet]
+        set path {}
+        while {$net ne $clock_root} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} break
+            set input [clock_input [$driver getInst]]
+            if {$input eq "NULL"} break
+            dict set parent $net [$input getNet]
+            set net [$input getNet]
+        }
+        if {$net eq $clock_root} {
+            dict lappend sinks [[$clock_pin getNet] getName] $clock_pin
+        }
+    }
+    return [list $parent $sinks]
+}
+
+proc balance_registers {steps tolerance} {
+    global block clock_root delay_buffer
+    set added 0
+    set round 0
+    foreach step $steps {
+        incr round
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        lassign [register_tree] parent sinks
+        set latest [dict create]
+        set arrival [dict create]
+        set delayed [dict create]
+        set overall 0.0
+        set earliest Inf
+        dict for {name pins} $sinks {
+            set net [$block findNet $name]
+            set late 0.0
+            foreach iterm $pins {
+                set time [late_arrival $iterm]
+                dict set arrival $iterm $time
+                set late [expr {max($late, $time)}]
+                set earliest [expr {min($earliest, $time)}]
+            }
+            set overall [expr {max($overall, $late)}]
+            while {$net ne "NULL"} {
+                if {![dict exists $latest $net] || [dict get $latest $net] < $late} {
+                    dict set latest $net $late
+                }
+                set net [expr {[dict exists $parent $net] ? [dict get $parent $net] : "NULL"}]
+            }
+        }
+        puts [format "top_cts: register tree round %d, arrivals %.1f to %.1f ps at SS" $round $earliest $overall]
+        # Walked from the root, each net is delayed by what its latest register
+        # still lacks after the delay put in above it, in whole buffers.
+        set children [dict create]
+        dict for {net up} $parent { dict lappend children $up $net }
+        set inserted 0
+        set queue [list [list $clock_root 0.0]]
+        while {[llength $queue]} {
+            set queue [lassign $queue entry]
+            lassign $entry net above
+            set count 0
+            if {$net ne $clock_root} {
+                set count [expr {int(($overall - [dict get $latest $net] - $above + $tolerance) / $step)}]
+            }
+            if {$count > 0} {
+                set driver [net_driver $net]
+                set input [clock_input [$driver getInst]]
+                lassign [centre [[$driver getInst] getBBox]] x y
+                delay_loads [$input getNet] [list $input] $count $x $y
+                incr inserted $count
+            }
+            dict set delayed $net [expr {$above + $count * $step}]
+            if {[dict exists $children $net]} {
+                foreach child [dict get $children $net] {
+                    lappend queue [list $child [expr {$above + $count * $step}]]
+                }
+            }
+        }
+
+        # Registers that still lack whole buffers, because they share a net
+        # with later ones, move behind a chain of their own.
+        dict for {name pins} $sinks {
+            set net [$block findNet $name]
+            set groups [dict create]
+            foreach iterm $pins {
+                set count [expr {int(($overall - [dict get $arrival $iterm] - [dict get $delayed $net] \
+                    + $tolerance) / $step)}]
+                if {$count > 0} { dict lappend groups $count $iterm }
+            }
+            dict for {count members} $groups {
+                set x 0.0
+                set y 0.0
+                foreach iterm $members {
+                    lassign [centre [[$iterm getInst] getBBox]] member_x member_y
+                    set x [expr {$x + $member_x / [llength $members]}]
+                    set y [expr {$y + $member_y / [llength $members]}]
+                }
+                delay_loads $net $members $count $x $y
+                incr inserted $count
+            }
+        }
+        incr added $inserted
+        puts "top_cts: register tree round $round, $inserted delay buffers"
+        if {!$inserted} break
+        detailed_placement
+    }
+    return $added
+}
+set ::balance_count 0
+set balance_buffers [balance_registers $balance_steps $balance_tolerance]
+puts "top_cts: $balance_buffers delay buffers in the register tree"
+
 # PIPE BRANCH
 # From a root buffer beside the clk pin, one buffer between each pair of
 # pipe columns drives a leaf buffer for each pipe, placed on the band's top
@@ -57,22 +183,6 @@ foreach blockage [$block getBlockages] {
 }
 lassign [centre [[lindex [$clock_port getBPins] 0] getBBox]] port_x port_y
 set root_y [expr {$band_top - 2.7}]
-
-proc add_buffer {name master input output x y} {
-    global block
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    $inst setLocation [dbu $x] [dbu $y]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-proc add_net {name} {
-    global block
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    return $net
-}
 
 set branch_root [add_net clk_pipe_root]
 add_buffer u_clk_pipe_root $pipe_branch_buffer $clock_root $branch_root $port_x $root_y
@@ -95,6 +205,54 @@ foreach side {west east} numbers {{0 1 2 3} {4 5 6 7}} {
         [$inst findITerm clk] connect $leaf
     }
 }
+
+# LOCKUP LATCHES
+# Each lockup latch takes the clock of the pipe that its chain enters, and
+# moves beside that pipe's leaf buffer under the pipe's pins. It then opens
+# half a cycle before the pipe's flops capture, as the chain's crossing
+# needs, and not after the later register tree, which left the
+# latch-to-pipe path short at speed. Left where placement put them, at the
+# ends of their segments, the latches pulled the pipe's clock net along the
+# strip on M2 and M4.
+for {set chain 0} {$chain < 32} {incr chain} {
+    set number [expr {$chain / 4}]
+    set latch [$block findInst u_lockup$chain.u_latch]
+    if {$latch eq "NULL"} {
+        error "top_cts: no lockup latch u_lockup$chain.u_latch"
+    }
+    lassign [[$block findInst u_clk_pipe_leaf$number] getLocation] x y
+    $latch setLocation [expr {$x + [dbu [expr {0.54 * ($chain % 4 - 2)}]]}] [expr {$y - [dbu 0.27]}]
+    set clock_pin [$latch findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet clk_pipe$number]
+}
+
+# The north pipes' leaves climb to M7 over the south pipes and reach their
+# pins about 60 ps later, so each early leaf gets delay buffers ahead of it.
+proc balance_pipes {step tolerance} {
+    global block pipes delay_buffer
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach entry $pipes {
+        lappend arrivals [late_arrival [[lindex $entry 1] findITerm clk]]
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set added 0
+    foreach entry $pipes arrival $arrivals {
+        set count [expr {int(($latest - $arrival + $tolerance) / $step)}]
+        puts [format "top_cts: %s clk pin %.1f ps at SS, %d delay buffers" [lindex $entry 0] $arrival $count]
+        if {$count < 1} continue
+        set leaf [$block findInst u_clk_pipe_leaf[string range [lindex $entry 0] 6 end]]
+        lassign [centre [$leaf getBBox]] x y
+        delay_loads [[$leaf findITerm A] getNet] [list [$leaf findITerm A]] $count $x $y
+        incr added $count
+    }
+    return $added
+}
+set pipe_balance_buffers [balance_pipes [lindex $balance_steps end] $balance_tolerance]
+puts "top_cts: $pipe_balance_buffers delay buffers ahead of the pipes' leaves"
 
 # Every delay buffer sits beside the clk pin, where the register tree's root
 # is, so both branches leave the pin together.
@@ -140,54 +298,9 @@ proc set_delay {target count} {
 }
 
 # BALANCE
-# A pipe's flops see its clk pin's arrival plus the pipe's own insertion
-# delay, which the view states as min_ and max_clock_tree_path. The middle of
-# the two is taken. The skew at each corner is that sum less the mean
-# arrival at the top's registers, each taken midway between early and late
-# (OCV is 5% either way).
-proc clock_tree_paths {lib_file} {
-    set handle [open $lib_file]
-    set text [read $handle]
-    close $handle
-    if {![regexp {pin\("?clk"?\)\s*\{(.*?)\n    \}} $text -> pin_text]} {
-        error "top_cts: $lib_file has no pin clk"
-    }
-    set values {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $type]
-        if {![regexp $pattern $pin_text -> value]} {
-            error "top_cts: $lib_file states no $type for clk"
-        }
-        lappend values $value
-    }
-    return $values
-}
-set pipe_lib(SS) $::env(TOP_PIPE_LIB)
-set pipe_lib(FF) [file dirname $::env(TOP_PIPE_LIB)]/hsr_pipe_ff.lib
-foreach corner {SS FF} {
-    lassign [clock_tree_paths $pipe_lib($corner)] earliest latest
-    if {$earliest == 0.0} {
-        # A view written before the pipe's tree counts its arcs from an ideal
-        # clock at the pin. Its max_clock_tree_path is then the delay of the
-        # unbuffered clock net and means nothing, and the pipe adds no delay.
-        puts "top_cts: $pipe_lib($corner) is timed with an ideal clock, pipe insertion taken as 0"
-        set insertion($corner) 0.0
-    } else {
-        set insertion($corner) [expr {($earliest + $latest) / 2.0}]
-    }
-}
-
-proc pin_arrival {pin corner} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0]
-    if {$corner eq "SS"} {
-        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-        return [expr {[sta::time_sta_ui [$path arrival]] / 1.05}]
-    }
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise min]
-    return [expr {[sta::time_sta_ui [$path arrival]] / 0.95}]
-}
-
+# The skew at each corner is a pipe's flops' arrival less the mean arrival
+# at the top's registers, each taken midway between early and late (OCV is
+# 5% either way).
 proc measure {} {
     global pipes insertion
     detailed_placement
@@ -266,6 +379,13 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
+# The tree without repair is kept for comparing repair settings.
+write_db [file rootname $::env(TOP_OUT)]_tree.odb
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
+    > $reports/cts_tree_hold.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 \
+    > $reports/cts_tree_setup.rpt
+
 # TIMING REPAIR
 # Both corners are loaded, so each repair sees its own worst corner.
 # TOP_REPAIR=0 leaves repair out for a pass on pipe views written before the
@@ -273,7 +393,7 @@ report_worst_slack -min
 set repair [expr {[info exists ::env(TOP_REPAIR)] ? $::env(TOP_REPAIR) : 1}]
 if {$repair} {
     repair_timing -setup -setup_margin $setup_margin -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_hold $hold_margin
 }
 detailed_placement
 check_placement -verbose

@@ -71,10 +71,12 @@ set m6_tracks [expr {1.0 / [um [[$tech findLayer M6] getPitch]]}]
 # rows takes the north row's pin escapes, where each north pin climbs to M7
 # and nets under an M7 strap first step aside. At 2.16 um it overflowed at
 # the first global route, so it is 6.48 um (24 rows).
+# The outline is frozen with the pins and the bump map at the channel that
+# this search first gave, so the search starts there.
 set edge 2.16
 set row_channel 6.48
 set channel_limit 12.0
-for {set channel 2.16} {$channel <= $channel_limit} {set channel [expr {$channel + $pipe_grid}]} {
+for {set channel $column_channel} {$channel <= $channel_limit} {set channel [expr {$channel + $pipe_grid}]} {
     set column_pitch [snap_up [expr {$pipe_width + $channel}] $pipe_grid]
     set array_width [expr {3 * $column_pitch + $pipe_width}]
     set die_width [snap_up [expr {$array_width + 2 * $edge}] [expr {2 * $row_height}]]
@@ -113,8 +115,10 @@ foreach entry $pipes {
 }
 
 # ROWS ONLY IN THE STRIP
+# The strip's top row stops one row short of the south pipes, since the
+# followpin rails on its top edge would lie half inside their obstruction.
 foreach row [$block getRows] {
-    if {[[$row getBBox] yMax] > [dbu $south_y]} {
+    if {[[$row getBBox] yMax] > [dbu [expr {$south_y - $row_height / 2}]]} {
         odb::dbRow_destroy $row
     }
 }
@@ -195,9 +199,10 @@ foreach {name x} $locations {
 set placeable 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set placeable [expr {$placeable + [um [$box dx]] * [um [$box dy]]}]
+    if {[um [$box yMax]] <= $band_top + 0.001} {
+        set placeable [expr {$placeable + [um [$box dx]] * [um [$box dy]]}]
+    }
 }
-set placeable [expr {$placeable - $row_width * ($south_y - $band_top)}]
 set utilization [expr {100.0 * $cell_area / $placeable}]
 
 file mkdir $::env(TOP_REPORTS)

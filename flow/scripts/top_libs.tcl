@@ -47,3 +47,14 @@ if {[[ord::get_db] getChip] ne "NULL"} {
 
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $thread_count
+
+# HOLD REPAIR
+# The platform bars the HB delay cells with its *xp* pattern. Hold repair
+# may use them, since one HB4 does the work of three BUFx2 on the port
+# inputs, whose hold the OCV on a 450 ps tree sets at about 60 ps.
+proc repair_hold {margin} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent -verbose
+    set_dont_use $delay_cells
+}

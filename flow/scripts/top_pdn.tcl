@@ -70,7 +70,11 @@ add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {$strap_st
 # Cut pitches above M6 follow the deck's via spacing (45 nm on V6, 57 nm on
 # V8), which pdngen's default arrays break.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+# The rail-to-M7 stacks take two cuts across each strap. Full arrays left a
+# 0.54 um pad on M3 to M6 at every rail under every M7 strap, which blocked
+# 15 M3 tracks a strap and drew 1,167 of the detailed router's 2,821
+# markers after its second round.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 

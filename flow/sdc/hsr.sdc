@@ -62,7 +62,18 @@ switch $sdc_mode {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The views are written with SDC_CLOCK_DRIVER at 0, because
+# write_timing_model counts a clock port's driving cell into every arc.
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk tck}} {
+        lappend data_inputs $port
+    }
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+if {![info exists ::env(SDC_CLOCK_DRIVER)] || $::env(SDC_CLOCK_DRIVER)} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk tck}]
+}
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
@@ -100,8 +111,11 @@ if {$sdc_mode eq "shift"} {
 port_budget $tck_outside [expr {0.4 * $tck_period}] {tms tdi tdo}
 
 # resets
-set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_input_delay {*}$tck_outside 0 [get_ports trst_n]
+# Their bounds below ignore clock latency, so their input delays count from
+# the clock edge at the port and not from the registers' mean arrival, which
+# would be added on the launch side alone.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock tck 0 [get_ports trst_n]
 
 # The flow leaves scan_en and test_mode free so shift paths get hold repair.
 # They change only between shift and capture, with dead cycles around the
