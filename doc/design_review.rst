@@ -244,10 +244,9 @@ the flow or of sign-off.
      - Partly closed: the clock tree stage puts delay buffers ahead of each
        early subtree and each early group of registers, which takes the
        top's registers from 101 ps to 60 ps of spread at SS on placement
-       estimates, and the pipes are balanced again at global route (P9).
-       Open: the spread across the hierarchy is still over 100 ps, because
-       a buffer is 30 to 55 ps and the pipes' branch has more wire than the
-       register tree, so SS and FF pull apart.
+       estimates. Open: the spread across the hierarchy is still over
+       100 ps, because a buffer is 30 to 55 ps and the pipes' branch has more
+       wire than the register tree, so SS and FF pull apart (P9).
      - ``make skew``, ``top_route_3`` (``runs/top_route.rst``)
    * - P7
      - Found by flat timing. Inside a pipe the tck-to-clk synchronizers and
@@ -278,9 +277,13 @@ the flow or of sign-off.
        estimate the tree had been balanced on, and hold at the pipes' inputs
        read -177 ps.
      - high
-     - Each lockup latch moves beside its pipe's clock leaf, and the pipes
-       are balanced again at global route on the routed wires. The pipes'
-       flops then lie within 50 ps of the top's registers' mean at SS and FF.
+     - Each lockup latch moves beside its pipe's clock leaf. On routed
+       wires the pipes' flops then lie between 76 ps before and 30 ps after
+       the top's registers' mean at SS and FF, and hold after global route
+       reads -20 ps before repair. Balancing the pipes again at global route
+       was tried and dropped: routing again moved the west pipes' branch by
+       up to 120 ps at FF, and repair_design then stopped with EST-0104.
+       Open: the branch's routed delay is not held by any constraint.
      - ``top_route_3`` (``runs/top_route.rst``)
    * - P10
      - Found at the top's global route. The raw reset's input delay was set

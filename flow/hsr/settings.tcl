@@ -34,11 +34,6 @@ set delay_limit 40
 set balance_steps {55.0 55.0 55.0 45.0}
 set balance_tolerance 0.0
 
-# A BUFx4 adds about 45 ps at SS and 27 ps at FF. The pipes are balanced
-# again at global route on the mean of their offsets at both corners, so
-# there a buffer counts as 36 ps.
-set route_balance_step 36.0
-
 # Hold at the pipes' pins comes from their views, which flat timing reads a
 # few ps worse, so the top repairs hold to 10 ps.
 set hold_margin 10

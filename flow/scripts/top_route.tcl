@@ -31,62 +31,24 @@ if {$step eq "global"} {
         > $reports/route_global_raw_setup.rpt
 
     # PIPE CLOCK ON ROUTED WIRES
-    # Each pipe's leaf climbs about 130 um to its clk pin, over the south pipe
-    # for the north row, and the routed wire can be much slower than the
-    # placement estimate the tree was balanced on. The pipes and the top's
-    # registers are therefore balanced again here, on the mean of their
-    # offsets at SS and FF: early pipes get delay buffers ahead of their leaf,
-    # and if every pipe is late the registers get them ahead of their tree.
+    # Each pipe's flops against the top's registers' mean, on routed wires.
+    # Delay buffers added here and routed again moved the west pipes' branch
+    # by up to 120 ps at FF, and repair_design then stopped with EST-0104, so
+    # this stage only reports the balance that the tree stage set.
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     source [file dirname [info script]]/top_clock.tcl
-    set ::balance_count [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] u_clk_balance_*]]
-    set step $route_balance_step
-    set offsets {}
-    foreach number {0 1 2 3 4 5 6 7} {
-        set offset 0.0
-        foreach corner {SS FF} {
-            set top [mean_clock_arrival clk $corner]
+    set balance [open $reports/route_global_balance.txt w]
+    foreach corner {SS FF} {
+        set top [mean_clock_arrival clk $corner]
+        foreach number {0 1 2 3 4 5 6 7} {
             set flops [expr {[pin_arrival u_pipe$number/clk $corner] + $insertion($corner)}]
-            set offset [expr {$offset + ($flops - $top) / 2}]
-        }
-        lappend offsets $offset
-        puts [format "top_route: u_pipe%d flops %+.1f ps against the top's registers" $number $offset]
-    }
-    set latest [tcl::mathfunc::max {*}$offsets]
-    set registers [expr {$latest > 0 ? int($latest / $step + 0.5) : 0}]
-    set clock_root [[$block findBTerm clk] getNet]
-    if {$registers > 0} {
-        set loads {}
-        foreach iterm [$clock_root getITerms] {
-            if {[[$iterm getInst] getName] ne "u_clk_pipe_root" && [$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        lassign [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] x y
-        delay_loads $clock_root $loads $registers $x [expr {$y + 10.0}]
-    }
-    foreach number {0 1 2 3 4 5 6 7} offset $offsets {
-        set count [expr {int(($registers * $step - $offset) / $step + 0.5)}]
-        if {$count < 1} continue
-        set leaf [$block findInst u_clk_pipe_leaf$number]
-        lassign [centre [$leaf getBBox]] x y
-        delay_loads [[$leaf findITerm A] getNet] [list [$leaf findITerm A]] $count $x $y
-        puts "top_route: $count delay buffers ahead of u_clk_pipe_leaf$number"
-    }
-    puts "top_route: $registers delay buffers ahead of the register tree"
-    # The incremental router left the parasitics inconsistent for
-    # repair_design (EST-0104), so the route is made again in full.
-    detailed_placement
-    global_route -allow_congestion
-    estimate_parasitics -global_routing
-    foreach number {0 1 2 3 4 5 6 7} {
-        foreach corner {SS FF} {
-            set top [mean_clock_arrival clk $corner]
-            set flops [expr {[pin_arrival u_pipe$number/clk $corner] + $insertion($corner)}]
-            puts [format "top_route: %s u_pipe%d flops %+.1f ps against the top's registers" $corner $number [expr {$flops - $top}]]
+            puts $balance [format "%s u_pipe%d flops %+.1f ps against the top's registers (%.1f ps)" \
+                $corner $number [expr {$flops - $top}] $top]
         }
     }
+    close $balance
+    puts [exec cat $reports/route_global_balance.txt]
 
     # REPAIR ON ROUTED PARASITICS
     # TOP_REPAIR=0 leaves timing repair out, as at the clock tree.
