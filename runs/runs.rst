@@ -110,6 +110,26 @@ only data paths.
      - 0
      - pass on 266 windows, no signal wires
      - 4,045.7
+   * - `pipe_route_4 <pipe_route.rst>`_
+     - b7ff1ef
+     - hsr_pipe
+     - GDS and views, sign-off PASS
+     - +58.5
+     - 0
+     - +8.8
+     - 0
+     - 0 in the windows read
+     - 5,483.3
+   * - `top_route_3 <top_route.rst>`_
+     - 995919a
+     - hsr
+     - two rounds of detailed route, fill, GDS, sign-off (open items)
+     - -25.3
+     - -48.6
+     - -6.2
+     - 0
+     - 2,669 router markers, LVS 150 shorts
+     - 4,642.3 without taps (flow report)
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad

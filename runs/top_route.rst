@@ -18,9 +18,9 @@ Two passes were run:
 .. image:: img/hsr_route.png
    :width: 500
 
-The picture is ``top_route_2`` after fill, at global route, so it shows no
-signal wires: the M9 straps (vertical) and M8 straps (horizontal) over the
-eight pipes, the M7 straps between them, and the south strip.
+The picture is ``top_route_3`` after fill and two rounds of detailed
+route: the M9 and M8 straps over the eight pipes, the north row's signals
+crossing the south pipes on M7 (pink), and the south strip.
 
 Bump map and grid
 -----------------
@@ -280,19 +280,148 @@ Run times
      - not run
      - 39 min
 
+Third pass
+----------
+
+``top_route_3`` is the working tree of 6f48b1f and the changes after it, on
+the pipe views of ``pipe_route_4``, with 6 threads. It reran the top from
+synthesis, since the synthesis settings now keep register names
+(``-nofsm`` and the array hook), and took each fix below from a run of its
+own.
+
+Router markers. Two rounds of detailed route on the global route of
+``top_route_2`` (85 minutes) wrote their markers. Of the 2,821 left after the
+second round, 1,146 touched VDD or VSS, and 1,167 of the 1,463 on M3 lay
+within 0.6 um of an M7 strap, all in the cell band::
+
+  Viol/Layer     M1   M2   V2    M3   V3   M4   V4   M5   M6
+  Short           0   67    4   968    1   34    1    3    7
+  Metal Spacing  71   44    0   213    0   62    0   23   13
+  eolKeepOut      0  291    0    64    0  165    0   20    3
+
+The rails joined the 0.544 um M7 straps through full via arrays, so every
+rail under every strap carried a 0.54 um pad on M3 to M6, and a column of
+them blocked about 15 M3 tracks at each strap. The stacks now take two cuts
+across a strap (review item P8).
+
+VDD shorts. The strip's top row ended at y = 26.19 um, the south pipes'
+lower edge, so the followpin rail on its top edge (26.181 to 26.199 um) ran
+9 nm into each south pipe's M2 obstruction, once for each pipe. The rows now
+stop one row short.
+
+Reset budget. ``rst_n`` had its input delay set against the registers' mean
+clock arrival, and its bound ignores clock latency, so the 540 ps of mean
+arrival counted on the launch side alone and the reset gate into
+``prim_ready`` read -330 ps. Its input delay now counts from the port's
+clock edge, and the same path reads +150 ps (review item P10).
+
+Register tree. The tree builder left the top's registers spread over 101 ps
+at SS (335 to 436 ps on placement estimates), with the branches behind the
+clock gates late. The stage now walks the tree from the root and puts BUFx4
+delay buffers ahead of each subtree and each group of registers that lacks
+at least one buffer's delay against the latest register, in four rounds.
+A buffer adds 30 to 55 ps with its wire, so the first three rounds count
+55 ps and never overshoot, and the last counts 45 ps. In ``top_route_3`` it
+added 229 buffers, and before its last round the registers spread over 61 ps (377 to 438 ps); the stage does not measure again after the last round. ``-balance_levels`` on the
+tree builder gave 120 ps and was not kept.
+
+Pipes' clock. The lockup latches, clocked from the register tree, opened
+after the pipes' flops and left the latch-to-pipe half cycle 178 ps short at
+speed. Put on their pipe's clock leaf where placement had left them, at the
+ends of their segments, they pulled the leaf nets along the strip on M2 and
+M4, and on routed wires the north pipes' flops then saw the clock up to
+205 ps after the top's registers, with hold at the pipes' inputs at
+-177 ps. Each latch now moves beside its pipe's leaf buffer. At global route
+the pipes' flops then lie between 76 ps before (the east pipes at SS) and
+30 ps after the top's registers' mean, and hold reads -20 ps before repair
+(review item P9)::
+
+  corner  top registers  west pipes (0-3)   east pipes (4-7)
+  SS      500.1 ps       -36.5 to -18.4 ps  -75.6 to -67.4 ps
+  FF      297.8 ps       -1.2 to +30.2 ps   -27.6 to -21.4 ps
+Balancing the pipes again at global route was tried and dropped, because
+routing again moved the west pipes' branch by up to 120 ps at FF and
+repair_design then stopped with EST-0104.
+
+Hold repair. Hold repair may use the HB delay cells, which the platform bars
+by name, and up to 40% buffers. After the tree it added 5,511 buffers for
+about 6,100 endpoints, most of them scan hops between registers on different
+branches and the port inputs, whose hold the OCV on a 450 ps tree sets at
+about 60 ps. The cell band is then 70 to 90% full, and 1,150 of the buffers
+sit in the bottom microns next to the input pins.
+
+Global route. With that density and a 25% reserve on M2 to M7 the global
+router needed 50 extra rounds (15 minutes) to remove overflow and detoured
+nets by hundreds of microns: one wire into ``u_pipe0/cmd_data[245]`` read
+1.6 ns, and setup -970 ps. With a 15% reserve it routes without overflow in
+2 minutes, 589,513 um of wire (review item P11).
+
+Detailed route. Two rounds (``TOP_DROUTE_ITERATIONS=1``), 45 minutes
+each at 6 threads, on 27,883 placed cells. Markers fell from 15,356 to 2,669,
+and those on VDD or VSS from 1,146 (two rounds on ``top_route_2``) to 392.
+The rest lie in the cell band between y = 3 and 12 um, where the hold
+buffers are::
+
+  Viol/Layer     M1   M2   V2    M3   V3   M4   V4   M5   M6
+  Short           0  147    9   187    1   73    1    6    6
+  Metal Spacing  42   56    0   167    0  101    0   18  124
+  eolKeepOut      0  441    0   118    0  279    0   30    4
+
+The final stage filled, extracted and wrote the GDS with the pipe's GDS of
+``pipe_route_4`` merged. The flow's timing after extraction, both corners
+loaded, read setup -25.3 ps and hold +1.2 ps.
+
+Sign-off of ``top_route_3`` (``signoff run signoff/hsr.toml``, started with
+``-j 12``). These checks had finished when this record was written; drc,
+levels, goals and record were still running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, bench, crossings, grid, placement,
+       macros, gatesim, coverage, mutants
+     - pass
+   * - parasitics, corners, sdc, constrained, exceptions, power, ir
+     - pass apart from their pending rows, which are now removed
+   * - ir
+     - VDD 1.61% (11.2 mV worst), VSS 1.39%, fed at the 400 points of the
+       bump pads; limit 2.0%. With the pipe's 0.32% the sum is 1.93%.
+   * - power
+     - the top's own cells 8.35 mW at TT, each pipe counted with the
+       19.69 mW of its own run
+   * - slack
+     - setup -25.3 ps at SS in func, capture and mbist (4 endpoints, into a
+       clock-gate enable); hold -6.2 ps at SS and -0.6 ps at FF (2 scan
+       inputs); shift setup met
+   * - clocks
+     - clock-pin slew 150.3 ps at TT at 49 of 6,474 registers (limit 60)
+   * - electrical
+     - slew over 320 ps at 195 pins at SS, 53 at TT, 50 at FF
+   * - routing, lvs
+     - the router's markers by rule; LVS 150 shorts and no other miss
+   * - equiv, rtl
+     - the 32 lockup latches only; every other register, output and macro
+       input proved
+
+Flat timing on the routed SPEFs of both levels (``make flat-timing skew``,
+``top_route_3`` with ``pipe_route_4``) misses setup by 120.1 ps and hold by
+40.5 ps at SS and passes at FF (setup +36.7 ps, hold +1.2 ps). Its skew
+spread is 377.4 ps at SS and 261.1 ps at FF over all registers, the lockup
+latches included (mean 213.8 ps at SS, since they take the clock at their
+pipe's pin); the top's mean is 520.8 ps and the pipes' means lie between
+458.6 and 530.3 ps at SS. ``make slvt-util``: top 27,883 cells, 4.83% SLVT,
+85.89% utilization with the pipes.
+
 Open
 ----
 
-* Detailed routing of the top. The markers of ``top_route_1`` were never
-  written, so the stage now writes them after every round, and the next run
-  is read after its first.
-* The register tree's skew behind the clock gates, and the 60 ps between the
-  north and south pipes' pins; then timing repair, which neither pass ran.
-* IR drop, power and every timing check at sign-off, which need the routed
-  layout. The four VDD shorts on M2 at the south pipes' edges, whose shape
-  was not found in the database at the reported places.
-* The ``[[allow]]`` and ``[[crossing]]`` entries of the top, the lockup
-  latches in equivalence and the register merging that the rtl check reports.
-* The overflow check of the global route stage was not seen to fail on a bad
-  input, and the clock tree stage's errors (a missing pipe, a view without a
-  clock tree path) were not provoked.
+* The cell band's density after hold repair, which keeps 2,669 router
+  markers after two rounds; routing to zero markers was not attempted.
+* Skew across the hierarchy and flat timing at SS (review items P6, P9).
+* Clock slew behind the register tree's delay chains, signal slew on long
+  repair-buffered nets, and the last setup and hold endpoints.
+* The global route stage's overflow check and the clock tree stage's errors
+  (a missing pipe or lockup latch, a view without a clock tree path) were
+  not provoked on a bad input.
