@@ -428,8 +428,10 @@ pipe's pin); the top's mean is 520.8 ps and the pipes' means lie between
 458.6 and 530.3 ps at SS. ``make slvt-util``: top 27,883 cells, 4.83% SLVT,
 85.89% utilization with the pipes. The four-state reset simulation passes on
 the final netlists of both levels (``make reset-sim-top``): 12 control
-outputs known from the third edge of reset on. Power over the unit is
-165.89 mW at TT.
+outputs known from the third edge of reset on. The scan shift simulation
+(``make scan-sim-top``, 53 minutes in Icarus) passes through all 32 unit
+chains, 1,464 or 1,465 flops each with their lockup latch, with no wrong
+bit. Power over the unit is 165.89 mW at TT.
 
 Open
 ----

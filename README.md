@@ -23,7 +23,7 @@ Closed:
 Open:
 - The top's detailed routing (2,669 markers after two bounded rounds, in a cell band filled to 70 to 90% by about 5,800 hold buffers), the last setup and hold endpoints, clock slew at 49 registers and signal slew at 195 pins (`top_route_3`).
 - The top's `equiv` and `rtl` on the 32 lockup latches: the plan puts them in the RTL with D on `scan_in`, and the scan stitch moves each D to the last flop of its segment. Closing it needs the stitch to insert the latches, which changes the plan.
-- Skew across the hierarchy over 100 ps and flat timing at SS on the routed parasitics of both levels (review items P6 and P9). The unit's four-state reset simulation passes on the final netlists of both levels (`make reset-sim-top`, `top_route_3` with `pipe_route_4`).
+- Skew across the hierarchy over 100 ps and flat timing at SS on the routed parasitics of both levels (review items P6 and P9). The unit's scan shift simulation through all 32 chains and its four-state reset simulation pass on the final netlists of both levels (`make scan-sim-top reset-sim-top`, `top_route_3` with `pipe_route_4`).
 - `make signoff` runs the whole chain but has not been run end to end.
 
 Figures in the table come from the full sign-off run of the pipe (`pipe_route_4`), the top's run `top_route_3` as named, and the project's own scripts where named. Timing and power rest on the typical-only SRAM view, so every slack and power figure is an estimate.
@@ -44,7 +44,7 @@ Figures in the table come from the full sign-off run of the pipe (`pipe_route_4`
 | plain channels | at most 12 um | 10.476 um between columns, 6.63 um between rows | `runs/top_place.rst` |
 | south strip | sized by routing | 24.03 um; global-route overflow 0 with a 15% reserve | `runs/top_route.rst` |
 | pipe chains | 4, balanced to 1% | 1,265, 1,265, 1,265, 1,266 flops; shift simulation passes on the routed netlist | `make scan-view scan-sim`, `pipe_route_4` |
-| unit chains | 32, balanced to 1%, lockup latch at each crossing | 1,465 to 1,466 flops, 32 lockup latches; shift simulation passes on the placed netlists | same |
+| unit chains | 32, balanced to 1%, lockup latch at each crossing | 1,464 to 1,465 flops, 32 lockup latches; shift simulation passes on the final netlists of both levels (0 wrong bits) | `make scan-sim-top`, `top_route_3` |
 | coverage | 90% of lines and branches | pipe 100% and 100%; top 100% and 99.74% | `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | pipe 29 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | `make ci` |
 | SLVT share | at most 25% | pipe 14.21% of 40,375 cells, top 4.83% of 27,883 | `make slvt-util` |
