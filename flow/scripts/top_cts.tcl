@@ -398,7 +398,7 @@ if {$repair} {
     repair_timing -setup -setup_margin $setup_margin -verbose
     repair_hold $hold_margin
 }
-detailed_placement
+spread_band $band_limit $band_slack
 check_placement -verbose
 global_connect
 

@@ -43,8 +43,11 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Setup is repaired by sizing and threshold voltage only: rebuffering builds
-# its nets from the stored global routes and stopped there with RSZ-0074.
+# Routed nets that detour run slower than their estimates, so slew is
+# repaired first. Setup is repaired by sizing and threshold voltage only:
+# rebuffering builds its nets from the stored global routes and stopped there
+# with RSZ-0074.
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
 repair_hold $eco_hold_margin

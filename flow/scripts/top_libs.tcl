@@ -58,3 +58,87 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent -verbose
     set_dont_use $delay_cells
 }
+
+# BAND DENSITY
+# The band under the primitive-stream pins filled to 80% once the tree and
+# hold repair were in, and most router markers lay there. Buffers that repair
+# adds may stand in the routing channel, so wherever the band is fuller than
+# the limit they are moved onto the channel's bottom row straight above,
+# nearest the channel first, and legalization spreads them over the free
+# rows. Port buffers, clock buffers and buffers on paths with less than
+# min_slack of setup slack stay where they are. Several moved buffers on one
+# path add up, so a buffer whose path is left with less than half of
+# min_slack goes back to its place.
+proc spread_band {limit min_slack} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            set band_top [[$blockage getBBox] yMin]
+        }
+    }
+    set band_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+    set bin_width [expr {10 * $dbu}]
+    set bin_area [expr {double($bin_width) * ($band_top - $band_bottom)}]
+
+    array set used {}
+    array set movable {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+        set box [$inst getBBox]
+        if {[$box yMax] > $band_top} continue
+        set bin [expr {[$box xMin] / $bin_width}]
+        set area [expr {double([$box getDX]) * [$box getDY]}]
+        set used($bin) [expr {[info exists used($bin)] ? $used($bin) + $area : $area}]
+        if {![regexp {^(hold|place|rebuffer|split|wire|load_slew)[0-9]+$} [$inst getName]]} continue
+        set clock_load 0
+        set slack 0.0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                foreach load [$net getITerms] {
+                    if {[[$load getMTerm] getSigType] eq "CLOCK"} {
+                        set clock_load 1
+                    }
+                }
+                set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            }
+        }
+        if {!$clock_load && $slack >= $min_slack} {
+            lappend movable($bin) [list $inst [$box yMin] $area]
+        }
+    }
+
+    set moved {}
+    foreach bin [lsort -integer [array names used]] {
+        if {![info exists movable($bin)]} continue
+        foreach entry [lsort -integer -decreasing -index 1 $movable($bin)] {
+            if {$used($bin) <= $limit * $bin_area} break
+            lassign $entry inst y area
+            lappend moved [list $inst {*}[$inst getLocation]]
+            $inst setLocation [[$inst getBBox] xMin] $band_top
+            set used($bin) [expr {$used($bin) - $area}]
+        }
+    }
+    detailed_placement
+
+    estimate_parasitics -placement
+    set returned 0
+    foreach entry $moved {
+        lassign $entry inst x y
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                if {[get_property $pin slack_max] < $min_slack / 2.0} {
+                    $inst setLocation $x $y
+                    incr returned
+                }
+            }
+        }
+    }
+    if {$returned} {
+        detailed_placement
+    }
+    puts "spread_band: [llength $moved] buffers moved into the routing channel, $returned of them back"
+}

@@ -76,6 +76,12 @@ if {![info exists ::env(SDC_CLOCK_DRIVER)] || $::env(SDC_CLOCK_DRIVER)} {
 }
 set_load 4 [all_outputs]
 
+# TRANSITION LIMIT
+# The pipes' views carry no transition limit on their inputs, and the command
+# bus reached them with 1 ns edges. The kit's own 320 ps is set on the whole
+# design, so that repair buffers those nets and every pipe pin is judged.
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
