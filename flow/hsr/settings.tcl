@@ -14,11 +14,7 @@ set max_routing_layer M7
 set min_clock_layer M4
 
 # PLACEMENT
-set place_density 0.60
-# Band share above which repair buffers move into the routing channel, and
-# the setup slack that a moved buffer must have (ps)
-set band_limit 0.60
-set band_slack 40
+set place_density 0.65
 set unit_chains 32
 set pipe_chains 4
 

@@ -398,7 +398,7 @@ if {$repair} {
     repair_timing -setup -setup_margin $setup_margin -verbose
     repair_hold $hold_margin
 }
-spread_band $band_limit $band_slack
+detailed_placement
 check_placement -verbose
 global_connect
 

@@ -68,9 +68,8 @@ proc legalize {} {
 }
 
 # GLOBAL PLACEMENT
-# The band is sized for 54%. A target of 60% leaves room for the buffers that
-# timing-driven placement adds, and fills the band's ends, which stayed
-# nearly empty at 65%.
+# The band is sized for 54%. A target of 65% leaves room for the buffers that
+# timing-driven placement adds.
 global_placement -timing_driven -routability_driven -density $place_density
 
 source [file dirname [info script]]/top_scan_stitch.tcl
@@ -88,7 +87,6 @@ legalize
 # gets one more round of repair.
 estimate_parasitics -placement
 repair_design
-spread_band $band_limit $band_slack
 legalize
 check_placement -verbose
 global_connect

@@ -54,7 +54,7 @@ if {$step eq "global"} {
     # TOP_REPAIR=0 leaves timing repair out, as at the clock tree.
     repair_design
     global_route -start_incremental
-    spread_band $band_limit $band_slack
+    detailed_placement
     global_route -end_incremental -congestion_report_file $reports/route_global_congestion_design.rpt
     estimate_parasitics -global_routing
     if {![info exists ::env(TOP_REPAIR)] || $::env(TOP_REPAIR)} {
@@ -62,7 +62,7 @@ if {$step eq "global"} {
         repair_hold $hold_margin
     }
     global_route -start_incremental
-    spread_band $band_limit $band_slack
+    detailed_placement
     global_route -end_incremental -congestion_report_file $reports/route_global_congestion_timing.rpt
     check_placement -verbose
     global_connect
