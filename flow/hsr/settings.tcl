@@ -31,13 +31,22 @@ set delay_limit 40
 
 # Leaves of the tree builder's default size (20 sinks, 50 um) spread along
 # the thin band and reached 150 ps of clock slew at TT, over the 60 ps limit.
+# The tree builder scales the sinks' box to a unit square and divides the
+# diameter by the box's shorter side. The free registers cover about 480 by
+# 11 um, so a leaf may run 42 times the diameter along the band, and 30 um
+# bound nothing. 3 um keeps their leaves within about 130 um.
 set cts_cluster_size 12
-set cts_cluster_diameter 30
+set cts_cluster_diameter 3
+# Clock pin slew at SS above which a leaf is split (ps)
+set leaf_slew_limit 40
 
 # Delay taken for one BUFx4 in each round of balancing the register tree,
 # at SS. A branch is delayed by a whole buffer when it lacks that much.
 set balance_steps {55.0 55.0 55.0 45.0}
 set balance_tolerance 0.0
+# Largest spread (x plus y, um) and count of registers behind one delay chain
+set balance_group_span 20
+set balance_group_size 8
 
 # Hold at the pipes' pins comes from their views, which flat timing reads a
 # few ps worse, so the top repairs hold to 10 ps.

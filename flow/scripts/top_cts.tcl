@@ -40,6 +40,80 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# LONG LEAVES
+# The tree builder scales its cluster diameter by the shorter side of the
+# sinks' box, so along this band a leaf can still run about 100 um. A leaf
+# whose slowest clock pin is over leaf_slew_limit at SS is cut in two by x,
+# and the half away from its buffer gets a copy of that buffer. Lockup
+# latches are left out, since they move to the pipes' leaves further down.
+proc split_leaves {limit} {
+    global block
+    set added 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        estimate_parasitics -placement
+        set slow {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+            set pins {}
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {![$iterm isInputSignal] || [string match DLL* [$master getName]]} continue
+                if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [$master getName]]} {
+                    set pins {}
+                    break
+                }
+                lappend pins $iterm
+                set pin [get_pins [[$iterm getInst] getName]/CLK]
+                set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+            if {[llength $pins] > 1 && $worst > $limit} {
+                lappend slow [list $driver $pins]
+            }
+        }
+        if {![llength $slow]} break
+        foreach entry $slow {
+            lassign $entry driver pins
+            set buffer [$driver getInst]
+            lassign [centre [$buffer getBBox]] buffer_x buffer_y
+            set located [lsort -real -index 0 [lmap iterm $pins { concat [centre [[$iterm getInst] getBBox]] $iterm }]]
+            set half [expr {[llength $located] / 2}]
+            set halves [list [lrange $located 0 [expr {$half - 1}]] [lrange $located $half end]]
+            set centres {}
+            foreach part $halves {
+                set x 0.0
+                set y 0.0
+                foreach member $part {
+                    set x [expr {$x + [lindex $member 0] / [llength $part]}]
+                    set y [expr {$y + [lindex $member 1] / [llength $part]}]
+                }
+                lappend centres [list $x $y]
+            }
+            set far [expr {abs([lindex $centres 0 0] - $buffer_x) > abs([lindex $centres 1 0] - $buffer_x) ? 0 : 1}]
+            set near [expr {1 - $far}]
+            lassign [lindex $centres $near] x y
+            $buffer setLocation [dbu $x] [dbu $y]
+            set output [add_net clk_leaf_split_[incr ::leaf_split_count]]
+            lassign [lindex $centres $far] x y
+            add_buffer u_clk_leaf_split_$::leaf_split_count [[$buffer getMaster] getName] \
+                [[clock_input $buffer] getNet] $output $x $y
+            foreach member [lindex $halves $far] {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr added
+        }
+        puts "top_cts: leaf split pass [expr {$pass + 1}], [llength $slow] leaves over $limit ps"
+    }
+    return $added
+}
+set ::leaf_split_count 0
+set leaf_buffers [split_leaves $leaf_slew_limit]
+puts "top_cts: $leaf_buffers leaf buffers added"
+
 # REGISTER TREE BALANCE
 # The tree builder leaves the branches behind the clock gates up to about
 # 110 ps later than the free registers at SS. Delay buffers go in ahead of
@@ -76,8 +150,35 @@ proc register_tree {} {
     return [list $parent $sinks]
 }
 
+# Clock pins from west to east, in groups of at most size pins that span at
+# most span um (x plus y)
+proc nearby_groups {pins span size} {
+    set located [lmap iterm $pins { concat [centre [[$iterm getInst] getBBox]] $iterm }]
+    set groups {}
+    set group {}
+    foreach entry [lsort -real -index 0 $located] {
+        lassign $entry x y iterm
+        if {[llength $group]} {
+            set low [expr {min($low, $y)}]
+            set high [expr {max($high, $y)}]
+            if {[llength $group] >= $size || $x - $west + $high - $low > $span} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        if {![llength $group]} {
+            set west $x
+            set low $y
+            set high $y
+        }
+        lappend group $iterm
+    }
+    if {[llength $group]} { lappend groups $group }
+    return $groups
+}
+
 proc balance_registers {steps tolerance} {
-    global block clock_root delay_buffer
+    global block clock_root delay_buffer balance_group_span balance_group_size
     set added 0
     set round 0
     foreach step $steps {
@@ -137,7 +238,9 @@ proc balance_registers {steps tolerance} {
         }
 
         # Registers that still lack whole buffers, because they share a net
-        # with later ones, move behind a chain of their own.
+        # with later ones, move behind a chain of their own. Such registers
+        # can lie 100 um apart on one leaf, so each chain takes only a nearby
+        # group, which keeps the slew at its BUFx4's clock pins under 30 ps.
         dict for {name pins} $sinks {
             set net [$block findNet $name]
             set groups [dict create]
@@ -147,15 +250,17 @@ proc balance_registers {steps tolerance} {
                 if {$count > 0} { dict lappend groups $count $iterm }
             }
             dict for {count members} $groups {
-                set x 0.0
-                set y 0.0
-                foreach iterm $members {
-                    lassign [centre [[$iterm getInst] getBBox]] member_x member_y
-                    set x [expr {$x + $member_x / [llength $members]}]
-                    set y [expr {$y + $member_y / [llength $members]}]
+                foreach part [nearby_groups $members $balance_group_span $balance_group_size] {
+                    set x 0.0
+                    set y 0.0
+                    foreach iterm $part {
+                        lassign [centre [[$iterm getInst] getBBox]] member_x member_y
+                        set x [expr {$x + $member_x / [llength $part]}]
+                        set y [expr {$y + $member_y / [llength $part]}]
+                    }
+                    delay_loads $net $part $count $x $y
+                    incr inserted $count
                 }
-                delay_loads $net $members $count $x $y
-                incr inserted $count
             }
         }
         incr added $inserted
