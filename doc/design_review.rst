@@ -283,8 +283,11 @@ the flow or of sign-off.
        reads -20 ps before repair. Balancing the pipes again at global route
        was tried and dropped: routing again moved the west pipes' branch by
        up to 120 ps at FF, and repair_design then stopped with EST-0104.
-       Open: the branch's routed delay is not held by any constraint.
-     - ``top_route_3`` (``runs/top_route.rst``)
+       Open: the branch's routed delay is not held by any constraint. With
+       the shorter leaves of ``top_route_5`` the top's registers moved 18 ps
+       later, and at global route the pipes' flops lay 55 to 82 ps ahead of
+       them at SS.
+     - ``top_route_3`` (``runs/top_route.rst``), ``top_route_5``
    * - P10
      - Found at the top's global route. The raw reset's input delay was set
        against the registers' mean clock arrival, and its bound ignores
@@ -309,8 +312,12 @@ the flow or of sign-off.
        fell from 5,837 to 2,250. Open: the input ports' hold (1,071
        endpoints, the OCV of the whole tree) and the band under the
        primitive-stream pins, still 78 to 80% full, where most router
-       markers lie.
-     - ``top_route_3``, ``top_route_4``
+       markers lie. Moving repair buffers from the band onto the routing
+       channel's rows lowered the fullest part to 74% but raised the
+       markers after two rounds from 2,755 to 4,294, most of the rise on
+       M3, so the markers follow the wiring between the band's logic and
+       the command bus rather than the cell area; the moves were dropped.
+     - ``top_route_3``, ``top_route_4``, ``top_band_try``
    * - P12
      - Found by flat timing. The pipe's timing views time every input with
        the 16 ps edge of a buffer, and neither the views nor the top's SDC
@@ -320,9 +327,12 @@ the flow or of sign-off.
        ``scan_en``). At ``u_pipe7`` ``cmd_data[244]`` the view read +32.3 ps
        of setup and flat timing -120.1 ps, 155 ps of it from the slew.
      - high
-     - Open. A 320 ps transition limit on the top's design (the kit's own
-       cell limit) puts those nets under repair and under sign-off's slew
-       check; holding the routed wires as they are and forcing 320 ps at the
-       pipe inputs takes flat setup from -120.1 to -35.3 ps. The views should
-       also carry the input transition limit.
-     - ``make flat-timing`` on ``top_route_3`` and ``pipe_route_4``
+     - Partly closed. The top's SDC sets a 320 ps transition limit on the
+       whole design (the kit's own cell limit), which puts those nets under
+       repair and under sign-off's slew check: from the grid database,
+       placement's repair added 1,339 buffers in 786 nets. Holding the
+       routed wires as they are and forcing 320 ps at the pipe inputs takes
+       flat setup from -120.1 to -35.3 ps. Open: the views still time their
+       inputs at a buffer's edge and carry no transition limit of their own.
+     - ``make flat-timing`` on ``top_route_3`` and ``pipe_route_4``,
+       ``top_band_try``

@@ -140,6 +140,36 @@ only data paths.
      - 0
      - 1,879 router markers, DRC 268 in 266 windows, LVS 147 shorts
      - 4,296.8 (sign-off)
+   * - `top_band_try <top_route.rst>`_
+     - d938a5b
+     - hsr
+     - two rounds of detailed route, stopped
+     - 0.0 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 4,294 router markers after round 2
+     - not measured
+   * - `top_clock_try <top_route.rst>`_
+     - e4e73d9
+     - hsr
+     - global route (tree stage judged on the placement estimate)
+     - 0.0
+     - 0
+     - +3.2
+     - 0
+     - not run
+     - not measured
+   * - `top_route_5 <top_route.rst>`_
+     - e4e73d9
+     - hsr
+     - three rounds of detailed route, ECO of two rounds, fill, GDS, sign-off (open items)
+     - -6.8
+     - -6.8
+     - -3.4 (FF)
+     - 0
+     - 1,859 router markers, DRC 319 in 266 windows, LVS 166 shorts
+     - 4,453.8 (sign-off)
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad

@@ -18,8 +18,8 @@ Two passes were run:
 .. image:: img/hsr_route.png
    :width: 500
 
-The picture is ``top_route_4`` after three rounds of detailed route, the
-ECO round and fill: the M9 and M8 straps over the eight pipes, the north
+The picture is ``top_route_5`` after three rounds of detailed route, the
+ECO's two rounds and fill: the M9 and M8 straps over the eight pipes, the north
 row's signals crossing the south pipes on M7 (pink), and the south strip.
 
 Bump map and grid
@@ -647,3 +647,242 @@ differed: the latch drives them in the layout and ``scan_in[i]`` in the RTL,
 and ``[[inserted]]`` exempts rewired top ports only. The trial's scan shift
 simulation passed on its placed netlist. It did not land, since it closes
 neither check and needs the top rebuilt from synthesis.
+
+Band trial
+----------
+
+``top_band_try`` asked whether the markers under the primitive-stream pins
+follow the cell band's fill. It ran the top from the grid database with the
+scripts of d938a5b at 12 threads: a placement target of 60% in place of 65%,
+the 320 ps transition limit on the whole design (review item P12), and a
+step in each of placement, tree and global route that moved repair buffers
+from every 10 um of band fuller than 60% onto the routing channel's bottom
+rows. A moved buffer needed 40 ps of setup slack, and one whose path kept
+less than 20 ps after the move went back. Four variants were compared at
+global route (3 to 12 threads each) with two earlier runs:
+
+.. list-table:: Global route, fullest 25 um of band and timing
+   :header-rows: 1
+
+   * - Variant
+     - Band, fullest bin
+     - Channel rows used
+     - Setup, hold (ps)
+   * - ``top_route_4`` (65%, no limit)
+     - 0.80
+     - about 1%
+     - +15.3, +10.0
+   * - 65%, 320 ps limit
+     - 0.83
+     - about 1%
+     - +2.2, -0.5
+   * - 60%, limit, no moves
+     - 0.81
+     - 2 to 7%
+     - -5.8, +9.9
+   * - 65%, limit, moves
+     - 0.77
+     - 2 to 13%
+     - -34.6, +10.0
+   * - 60%, limit, moves without the check after the move
+     - 0.74
+     - 3 to 17%
+     - -13.8, +9.1
+   * - 60%, limit, moves with it (the run that went on)
+     - 0.74
+     - 3 to 16%
+     - 0.0, +10.0
+
+The moves took 1,237 buffers at placement, 2,983 at the tree and about 1,600
+twice at global route; three came back. At 60% the band's ends filled (0.62
+to 0.65 at x = 450 to 475 um, against 0.22). At the tree, what kept the
+fullest bins at 0.72 to 0.74 was synthesized logic (the distributor's
+entries above all), the tree's own buffers (121 BUFx24 and 109 BUFx12
+between x = 150 and 225 um, a BUFx24 at the root of every gated clock) and
+the 501 slew buffers that the limit added on the command bus.
+
+The detailed route then went the other way:
+
+.. list-table:: Router markers after each round
+   :header-rows: 1
+
+   * - Round
+     - ``top_route_4``
+     - ``top_band_try``
+   * - 1
+     - 16,362
+     - 17,994
+   * - 2
+     - 2,755
+     - 4,294
+
+After the second round 2,623 of the 4,294 markers lay between x = 100 and
+250 um, nearly all in the band, as before, and M3 now led: shorts 515 (197
+in ``top_route_4``), spacing 369 (153) and end-of-line keep-out 318 (82).
+Only 147 lay in the channel. A buffer moved up from the band brings two vertical
+wires through the band's upper rows, so the moves added M3 traffic exactly
+where the router was short of it, while the lower fill gave little back.
+The markers follow the wiring between the band's logic and the command bus,
+not the cell area. The run was stopped after its second round, and the moves
+were taken out again (414d6f0); the transition limit and the ECO's slew
+repair stayed.
+
+Clock trial
+-----------
+
+``top_clock_try`` took the placement of the 320 ps limit's trial
+(``top_slew_try``, 65%, the placement script of fe1d211) through the tree and
+global route with the tree stage of e4e73d9, at 3 threads, to find the slow
+clock pins that sign-off had flagged at TT.
+
+The tree builder limits a leaf by its cluster diameter, but first scales the
+sinks' box to a unit square and divides the diameter by the box's shorter
+side. Along a band of about 480 by 11 um, 30 um allowed leaves some 1,270 um
+long, so leaves were runs of 12 sinks in the builder's order, up to 234 um
+across. A second cause lay in the register balance: registers on one leaf
+that lacked the same number of delay buffers went behind one BUFx4 chain
+wherever they stood, up to 13 pins over 94 um. The stage now asks for 3 um
+(leaves within about 130 um), cuts in two by x any leaf whose slowest clock
+pin is over 40 ps at SS, with a copy of its buffer for the far half (23
+leaves in three passes), and hands each delay chain a nearby group of at
+most 8 registers within 20 um.
+
+.. list-table:: Tree stage on the same placement, placement estimate at SS
+   :header-rows: 1
+
+   * - Figure
+     - ``top_slew_try``
+     - ``top_clock_try``
+   * - Register clock pins over 45 / 60 ps (of 6,474)
+     - 432 / 217
+     - 1 / 0
+   * - Worst register clock pin
+     - 142.7 ps
+     - 45.8 ps
+   * - Top registers' late arrivals (no lockup latches)
+     - 458.4 to 526.2 ps
+     - 480.0 to 532.9 ps
+   * - Cells on clock nets, of them delay buffers in the register tree
+     - 1,280, 452
+     - 1,152, 284
+   * - Hold buffers at the tree
+     - 2,119
+     - 2,037
+   * - Global route: setup, hold
+     - +2.2, -0.5 ps
+     - 0.0, +3.2 ps
+
+The clock gates' own clock pins were not part of the change; the worst stays
+at 56.5 ps (three gates on one leaf of the macro tree, 270 um across). At
+global route the pipes' flops lay 55.4 to 81.7 ps before the top's registers
+at SS, against 0.5 to 64.3 ps in ``top_slew_try``, since the top's mean
+moved 18 ps later and the branch was not rebalanced (review item P9). The
+routed TT slew that sign-off judges was not measured; in ``top_route_4`` it
+read about 1.27 times the SS estimate.
+
+Fifth pass
+----------
+
+``top_route_5`` is the placement of ``top_slew_try`` (the grid database and
+placement script of fe1d211 with the 320 ps limit, 3 threads) taken through
+the tree and global route of ``top_clock_try`` (e4e73d9, 3 threads), then
+detailed route, extraction, ECO and final stage with the scripts of
+e4e73d9 at 12 threads. The limit's repair added 1,339 buffers in 786 nets at
+placement, which ended at +12.8 ps setup.
+
+At global route, overflow was 0 after 6 extra rounds, and repair ended at
+0.0 ps setup and +3.2 ps hold with 56 slew buffers and 100 hold buffers;
+the band's fullest 25 um held 0.82. The detailed route, bounded to three
+rounds (``TOP_DROUTE_ITERATIONS=2``, 73 minutes), left 15,503, 2,673 and
+2,237 markers, against 16,362, 2,755 and 2,127 in ``top_route_4``, although
+the band there was 78 to 80% full.
+
+ECO. The extraction read setup -25.8 ps at SS (one endpoint) and hold
+-2.1 ps. The stage repaired slew on the extracted wires first (226 nets
+over 320 ps, 183 buffers), then sized one cell and added 52 hold buffers,
+and routed 1,091 nets again in two bounded rounds (``TOP_DROUTE_ITERATIONS=1``;
+45 minutes for the stage): 10,990 and then 2,626 markers. The same slew repair on
+``top_route_4``, whose placement had no limit, added 1,087 buffers in 665
+nets; legalizing them displaced cells by 13,600 um in all, and the global
+router's incremental pass over the 2,427 touched nets had not ended after
+43 minutes, when it was stopped. The final stage read setup met and hold
++7.8 ps with both corners loaded.
+
+Sign-off of ``top_route_5`` (``signoff run signoff/hsr.toml -j 12``, 36
+minutes)::
+
+  SIGNOFF FAIL hsr (not signed off): 21 passed; failed: clocks; open: equiv,
+  rtl, routing, drc, lvs, slack, electrical, record
+
+The clock check failed only on its pending row, since nothing under it
+failed any more: clock-pin slew at TT is 51.3 ps at worst (60 allowed),
+with no register over. The row was removed, and ``signoff run
+signoff/hsr.toml --only clocks`` on the same database then gave ``PASS
+clocks 32 of 32 items passed``.
+
+.. list-table:: Sign-off, ``top_route_4`` against ``top_route_5``
+   :header-rows: 1
+
+   * - Figure
+     - ``top_route_4``
+     - ``top_route_5``
+   * - Placed cells, cell area
+     - 24,417, 4,296.8 um2
+     - 25,449, 4,453.8 um2
+   * - Utilization with the pipes
+     - 85.61%
+     - 85.74%
+   * - Setup at SS (func, capture, mbist)
+     - -11.4 ps, 1 endpoint (a scan output)
+     - -6.8 ps, 1 endpoint (``u_pipe3/scan_out[3]`` to ``scan_out[15]``)
+   * - Hold
+     - +11.2 ps at SS, -1.3 ps at FF (5 endpoints)
+     - +1.4 ps at SS, -3.4 ps at FF (10 input-port endpoints, -14.0 ps in all)
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 132.6 ps, 24 registers
+     - 51.3 ps, none over
+   * - Signal slew over 320 ps (SS / TT / FF)
+     - 178 / 31 / 27 pins, pipe inputs not judged
+     - 81 / 43 / 27 pins, all on command-bus pipe inputs (worst 409 ps)
+   * - Router markers (sign-off's count), shorts
+     - 1,879, 419
+     - 1,859, 479
+   * - DRC in the 266 windows read
+     - 12 rules, 268 markers
+     - 11 rules, 319 markers
+   * - LVS
+     - 147 shorts
+     - 166 shorts
+   * - IR drop VDD / VSS (limit 2.0%)
+     - 1.65% / 1.48%
+     - 1.81% / 1.48%
+   * - Clock latency
+     - 464 ps
+     - 488 ps
+   * - Power at TT, unit
+     - 166.7 mW
+     - 166.9 mW
+
+The signal-slew misses moved: with the limit in the SDC the pipes' inputs
+are judged now, and every pin over 320 ps is a ``cmd_data`` input of a pipe
+at the end of a long command-bus net, where the routed wire is slower than
+the estimate that repair used. The sum of the top's and the pipe's drops is
+2.13% on VDD, within the unit's 3%.
+
+Project checks (``make flat-timing skew slvt-util`` on ``top_route_5`` with
+``pipe_route_4``): flat setup misses by 38.3 ps at SS (TNS -100.5 ps, against
+-133.0 and -536.6 ps in ``top_route_4``) on the command bus into
+``u_pipe7``, whose views still time a 16 ps edge. Flat hold misses by 31.0
+ps at SS and 4.2 ps at FF on input ports (``scan_in`` and ``prim_data`` into
+the top's first registers), whose budget the flat run counts from a pipe
+flop near the whole unit's mean: the top's registers now average 525.1 ps at
+SS and the pipes' flops 470.8 to 527.2 ps, so the two references lie further
+apart than in ``top_route_4``. Skew over all 46,905 registers is 378.4 ps at
+SS and 250.3 ps at FF with the lockup latches (mean 221.2 ps at SS). SLVT:
+top 5.32% of 25,449 cells, unit 13.56% of 348,449.
+
+On the final netlists of ``top_route_5`` the scan chain view traces 32
+chains of 1,464 or 1,465 flops (spread 0.068%) with their lockup latches,
+and the four-state reset simulation passes (12 control outputs known from
+the third edge of reset). The scan shift simulation (50 minutes in Icarus)
+was not run on this pass.
