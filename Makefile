@@ -45,7 +45,8 @@ pipe-groute: $(PIPE)/5_1_grt.odb
 pipe-route: $(PIPE)/6_route.odb
 pipe-final: $(PIPE)/6_final.odb $(PIPE)/6_final.gds $(PIPE)/reports/6_final.png
 pipe-views: $(PIPE)/views/hsr_pipe.lef $(PIPE)/views/hsr_pipe_ss.lib $(PIPE)/views/hsr_pipe_tt.lib \
-	$(PIPE)/views/hsr_pipe_ff.lib $(PIPE)/views/hsr_pipe_chains.txt
+	$(PIPE)/views/hsr_pipe_ff.lib $(PIPE)/views/hsr_pipe_chains.txt \
+	$(foreach corner,ss tt ff,$(PIPE)/views/hsr_pipe_clk_$(corner).txt)
 
 flow/hsr_pipe/pins.txt: flow/hsr_pipe/make_pins.tcl
 	tclsh $< $@
@@ -120,6 +121,9 @@ $(PIPE)/views/hsr_pipe_%.lib: $(PIPE)/6_final.odb flow/scripts/views.tcl $(PIPE_
 	$(PIPE_STAGE) VIEW_CORNER=$* $(OPENROAD) -log $(PIPE)/logs/views_$*.log flow/scripts/views.tcl
 
 $(PIPE)/views/hsr_pipe.lef: $(PIPE)/views/hsr_pipe_ss.lib
+
+# Each session writes the pipe's clk arrivals beside its view.
+$(PIPE)/views/hsr_pipe_clk_%.txt: $(PIPE)/views/hsr_pipe_%.lib ;
 
 $(PIPE)/views/hsr_pipe_chains.txt: $(PIPE)/6_final.odb
 	mkdir -p $(@D)

@@ -18,7 +18,7 @@ TOP_ENV = TOP_PIPE_LEF=$(TOP_PIPE_LEF) TOP_PIPE_LIB=$(TOP_PIPE_LIB) TOP_PIPE_CHA
 TOP_OPENROAD = openroad -no_splash -exit
 TOP_LIBS = flow/scripts/top_libs.tcl flow/hsr/settings.tcl $(TOP_PIPE_LEF) $(TOP_PIPE_LIB)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-groute top-cts top-route top-eco top-final top-gds top \
+.PHONY: top-synth top-floorplan top-pdn top-place top-groute top-cts top-route top-eco top-cleanup top-final top-gds top \
         top-timing top-check top-image top-route-image top-clean
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -28,6 +28,7 @@ top-groute: $(TOP_BUILD)/5_groute.odb
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-route: $(TOP_BUILD)/6_2_route.odb
 top-eco: $(TOP_BUILD)/6_3_eco.odb
+top-cleanup: $(TOP_BUILD)/6_4_clean.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top: top-gds
@@ -78,7 +79,8 @@ $(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/4_place.odb flow/scripts/top_groute.tcl 
 # before the pipe's clock tree.
 TOP_REPAIR ?= 1
 TOP_LATE_ENV = $(TOP_ENV) TOP_CORNERS="SS FF" TOP_SDC=flow/sdc/hsr_flow.sdc TOP_REPAIR=$(TOP_REPAIR)
-TOP_LATE_LIBS = $(TOP_LIBS) flow/scripts/top_clock.tcl flow/scripts/top_scan_order.tcl $(TOP_PIPE_VIEWS)/hsr_pipe_ff.lib $(TOP_SDC)
+TOP_LATE_LIBS = $(TOP_LIBS) flow/scripts/top_clock.tcl flow/scripts/top_scan_order.tcl $(TOP_PIPE_VIEWS)/hsr_pipe_ff.lib \
+    $(TOP_PIPE_VIEWS)/hsr_pipe_clk_ss.txt $(TOP_PIPE_VIEWS)/hsr_pipe_clk_ff.txt $(TOP_SDC)
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/scripts/top_cts.tcl $(TOP_LATE_LIBS)
 	$(TOP_LATE_ENV) TOP_DB=$< TOP_OUT=$@ \
@@ -94,13 +96,29 @@ $(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_1_groute.odb flow/scripts/top_route.t
 
 # The last setup and hold misses are repaired on the routed wires' own
 # extraction, and only the nets that the repair touched are routed again.
-$(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_2_route.odb flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl $(TOP_LATE_LIBS)
+$(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_2_route.odb flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_droute.tcl $(TOP_LATE_LIBS)
 	TOP_DB=$< TOP_SPEF=$(TOP_BUILD)/6_2_route.spef \
 	    $(TOP_OPENROAD) -log $(TOP_BUILD)/6_2_extract.log flow/scripts/top_extract.tcl
 	$(TOP_LATE_ENV) TOP_DB=$< TOP_SPEF=$(TOP_BUILD)/6_2_route.spef TOP_OUT=$@ \
 	    $(TOP_OPENROAD) -log $(TOP_BUILD)/6_3_eco.log flow/scripts/top_eco.tcl
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_3_eco.odb flow/scripts/top_final.tcl $(TOP_LATE_LIBS)
+# The first ECO times the nets that it makes from placement, and in
+# top_route_7 their extracted slew reached 3.3 times the estimate, so the
+# ECO runs again on the extraction of its own result.
+$(TOP_BUILD)/6_3_eco2.odb: $(TOP_BUILD)/6_3_eco.odb flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_droute.tcl $(TOP_LATE_LIBS)
+	TOP_DB=$< TOP_SPEF=$(TOP_BUILD)/6_3_eco.spef \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/6_3_extract.log flow/scripts/top_extract.tcl
+	$(TOP_LATE_ENV) TOP_ECO_PASS=2 TOP_DB=$< TOP_SPEF=$(TOP_BUILD)/6_3_eco.spef TOP_OUT=$@ \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/6_3_eco2.log flow/scripts/top_eco.tcl
+
+# The ECO's route ends with more router markers than the detailed route
+# stage left; a bounded route over the whole database starts the router's
+# rounds again.
+$(TOP_BUILD)/6_4_clean.odb: $(TOP_BUILD)/6_3_eco2.odb flow/scripts/top_clean.tcl flow/scripts/top_droute.tcl $(TOP_LATE_LIBS)
+	$(TOP_LATE_ENV) TOP_DB=$< TOP_OUT=$@ \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/6_4_clean.log flow/scripts/top_clean.tcl
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_4_clean.odb flow/scripts/top_final.tcl $(TOP_LATE_LIBS)
 	$(TOP_LATE_ENV) TOP_DB=$< TOP_OUT=$@ \
 	    $(TOP_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/scripts/top_final.tcl
 

@@ -68,8 +68,10 @@ set balance_group_size 8
 # few ps worse, so the top repairs hold to 10 ps.
 set hold_margin 10
 # The clock gates' enables lost about 25 ps between the tree and sign-off,
-# since the gate's clock arrives a subtree earlier than its registers'.
-set setup_margin 15
+# since the gate's clock arrives a subtree earlier than its registers'. In
+# top_route_7 a clone's enable still lost 13.6 ps from global route (+16.5)
+# to extraction (+2.9), and missed by 5.2 ps after the ECO.
+set setup_margin 25
 set hold_buffer_percent 40
 
 # ROUTING
@@ -92,6 +94,10 @@ set eco_setup_margin 5
 set eco_hold_margin 8
 # Slew repaired to this percentage under the limit
 set eco_slew_margin 20
+
+# The cleanup route's last round (-droute_end_iter) over the whole routed
+# database after the ECO (top_clean.tcl)
+set cleanup_route_iterations 3
 
 # FILL
 # Plain fillers only, since decaps placed after routing can break spacing to

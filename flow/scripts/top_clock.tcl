@@ -43,8 +43,8 @@ proc add_net {name} {
 
 # PIPE INSERTION
 # A pipe's flops see its clk pin's arrival plus the pipe's own insertion
-# delay, which the view states as min_ and max_clock_tree_path. The middle of
-# the two is taken.
+# delay. A view timed with an ideal clock has none; otherwise the middle of
+# the arrivals that the views stage writes beside each view is taken.
 proc clock_tree_paths {lib_file} {
     set handle [open $lib_file]
     set text [read $handle]
@@ -72,8 +72,23 @@ foreach corner {SS FF} {
         # unbuffered clock net and means nothing, and the pipe adds no delay.
         puts "top_clock: $pipe_lib($corner) is timed with an ideal clock, pipe insertion taken as 0"
         set insertion($corner) 0.0
+        set pipe_range($corner) {0.0 0.0}
     } else {
-        set insertion($corner) [expr {($earliest + $latest) / 2.0}]
+        # The clk pins are read late at SS and early at FF (pin_arrival),
+        # and the pipe's arrivals of the same kind come from the file that
+        # the pipe's views stage writes beside each view.
+        set kind [expr {$corner eq "SS" ? "late" : "early"}]
+        set clk_file [file dirname $pipe_lib($corner)]/hsr_pipe_clk_[string tolower $corner].txt
+        set handle [open $clk_file]
+        set text [read $handle]
+        close $handle
+        if {![regexp "${kind}_min (\\S+) ${kind}_max (\\S+)" $text -> first last]} {
+            error "top_clock: $clk_file states no $kind arrivals"
+        }
+        set insertion($corner) [expr {($first + $last) / 2.0}]
+        set pipe_range($corner) [list $first $last]
+        puts [format "top_clock: pipe insertion at %s %.1f ps (%s arrivals %.1f to %.1f ps, %s)" \
+            $corner $insertion($corner) $kind $first $last $clk_file]
     }
 }
 
@@ -147,7 +162,7 @@ proc nominal_arrival {iterm corner} {
 }
 
 proc clock_spread {pipe_names} {
-    global pipe_lib
+    global pipe_range
     sta::worst_slack_cmd max
     lassign [register_tree] parent sinks
     set result {}
@@ -157,7 +172,7 @@ proc clock_spread {pipe_names} {
             foreach iterm $pins { lappend times [expr {1.05 * [nominal_arrival $iterm $corner]}] }
         }
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        lassign [clock_tree_paths $pipe_lib($corner)] earliest latest
+        lassign $pipe_range($corner) earliest latest
         set offsets [lmap name $pipe_names {
             expr {1.05 * [pin_arrival $name/clk $corner] + ($earliest + $latest) / 2 - $mean}
         }]

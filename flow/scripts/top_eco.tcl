@@ -1,10 +1,15 @@
 read_db $::env(TOP_DB)
 source [file dirname [info script]]/top_libs.tcl
+source [file dirname [info script]]/top_droute.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set reports $::env(TOP_REPORTS)
 set block [ord::get_db_block]
+# The ECO runs twice: the second pass repairs on the extraction of the
+# first's result, since the first times its new nets from placement. Each
+# pass names its reports by its own prefix.
+set prefix [expr {[info exists ::env(TOP_ECO_PASS)] && $::env(TOP_ECO_PASS) ne "1" ? "eco$::env(TOP_ECO_PASS)" : "eco"}]
 
 # ROUTED PARASITICS
 # The last setup and hold misses show only on extracted wires, so the repair
@@ -94,7 +99,7 @@ foreach net [$block getNets] {
     incr rerouted
 }
 puts "top_eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${prefix}_congestion.rpt
 global_connect
 
 # ECO ROUTE
@@ -105,35 +110,8 @@ if {$rerouted} {
         set iterations [list -droute_end_iter $::env(TOP_DROUTE_ITERATIONS)]
     }
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-    # The router can stop with DRT-1231 on a pin that lost its access point
-    # beside a moved cell, on a net that was not touched (top_route_6's first
-    # ECO, in its third round). That pin's net loses its wires too and the
-    # route starts again, at most twice.
-    for {set attempt 1} {1} {incr attempt} {
-        # The error's own text is only its number, so the router's output
-        # is kept to find the pin.
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$iterations} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        if {$attempt > 2 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> owner pin]} {
-            error "top_eco: detailed route stopped: $message"
-        }
-        # The router prints the database's own name, escapes and all.
-        set inst [$block findInst $owner]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $owner]]
-        }
-        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
-            error "top_eco: detailed route stopped on $owner/$pin, which has no net: $message"
-        }
-        set net [[$inst findITerm $pin] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "top_eco: DRT-1231 on $owner/$pin, [$net getName] loses its wires, route again"
-    }
-    check_antennas -report_file $reports/eco_antennas.rpt
+    route_with_retry top_eco $reports/${prefix}_drc.rpt $iterations
+    check_antennas -report_file $reports/${prefix}_antennas.rpt
     if {![design_is_routed]} {
         error "top_eco: nets left unrouted"
     }

@@ -1,0 +1,21 @@
+# CLEANUP ROUTE
+# The ECO's route leaves more markers than the detailed route stage did
+# (140 before and 613 after it in top_route_7), since it ends after the
+# bounded rounds of its own. A further bounded detailed route over the whole
+# routed database, with no change to cells or nets, starts the router's
+# rounds again from the routed wires: in a trial on top_route_7's ECO
+# database, four rounds took its 613 markers to 67.
+read_db $::env(TOP_DB)
+source [file dirname [info script]]/top_libs.tcl
+source [file dirname [info script]]/top_droute.tcl
+set reports $::env(TOP_REPORTS)
+set iterations [expr {[info exists ::env(TOP_CLEANUP_ITERATIONS)] ? $::env(TOP_CLEANUP_ITERATIONS) : $cleanup_route_iterations}]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+route_with_retry top_clean $reports/clean_drc.rpt [list -droute_end_iter $iterations]
+check_antennas -report_file $reports/clean_antennas.rpt
+if {![design_is_routed]} {
+    error "top_clean: nets left unrouted"
+}
+report_design_area
+write_db $::env(TOP_OUT)
