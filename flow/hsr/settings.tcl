@@ -96,8 +96,10 @@ set eco_hold_margin 8
 set eco_slew_margin 20
 
 # The cleanup route's last round (-droute_end_iter) over the whole routed
-# database after the ECO (top_clean.tcl)
-set cleanup_route_iterations 3
+# database after the ECO (top_clean.tcl). On top_route_7's ECO database its
+# rounds left 246, 246, 246, 74, 25, 10 and 10 markers (43 minutes at 6
+# threads, the last three rounds 4 minutes).
+set cleanup_route_iterations 6
 
 # FILL
 # Plain fillers only, since decaps placed after routing can break spacing to

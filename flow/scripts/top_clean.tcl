@@ -3,8 +3,8 @@
 # (140 before and 613 after it in top_route_7), since it ends after the
 # bounded rounds of its own. A further bounded detailed route over the whole
 # routed database, with no change to cells or nets, starts the router's
-# rounds again from the routed wires: in a trial on top_route_7's ECO
-# database, four rounds took its 613 markers to 67.
+# rounds again from the routed wires: on top_route_7's ECO database, seven
+# rounds took its 613 markers to 10 (top_clean_try).
 read_db $::env(TOP_DB)
 source [file dirname [info script]]/top_libs.tcl
 source [file dirname [info script]]/top_droute.tcl

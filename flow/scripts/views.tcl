@@ -33,9 +33,9 @@ if {$view_spef eq "none"} {
 # and 13.8 to 15.8 ps at FF, at the north pipes' 76.2 to 94.5 ps at SS and
 # 74.6 to 93.2 ps at FF, and flat timing read each pipe's flops 20 to 36 ps
 # later than its view's clock tree path. The views are timed with the mean
-# edge of the eight pins at each corner (TT taken between SS and FF). A pipe
-# then reads about 6 ps earlier (south) or 9 ps later (north) in flat timing
-# than in its view, which the top's hold margin covers. A view of the placed
+# edge of the eight pins at each corner (TT taken between SS and FF). At its
+# latest sink a pipe then reads about 8 ps earlier (south) or later (north)
+# in flat timing than in its view at SS, which the top's hold margin covers. A view of the placed
 # pipe has an ideal clock and keeps write_timing_model's figures.
 set routed_pipe [expr {$design eq "hsr_pipe" && $view_spef ne "none"}]
 set clock_transition [dict get {SS 52 TT 51 FF 49} $corner]
