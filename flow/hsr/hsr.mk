@@ -102,19 +102,10 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_2_route.odb flow/scripts/top_extract.tc
 	$(TOP_LATE_ENV) TOP_DB=$< TOP_SPEF=$(TOP_BUILD)/6_2_route.spef TOP_OUT=$@ \
 	    $(TOP_OPENROAD) -log $(TOP_BUILD)/6_3_eco.log flow/scripts/top_eco.tcl
 
-# The first ECO times the nets that it makes from placement, and in
-# top_route_7 their extracted slew reached 3.3 times the estimate, so the
-# ECO runs again on the extraction of its own result.
-$(TOP_BUILD)/6_3_eco2.odb: $(TOP_BUILD)/6_3_eco.odb flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_droute.tcl $(TOP_LATE_LIBS)
-	TOP_DB=$< TOP_SPEF=$(TOP_BUILD)/6_3_eco.spef \
-	    $(TOP_OPENROAD) -log $(TOP_BUILD)/6_3_extract.log flow/scripts/top_extract.tcl
-	$(TOP_LATE_ENV) TOP_ECO_PASS=2 TOP_DB=$< TOP_SPEF=$(TOP_BUILD)/6_3_eco.spef TOP_OUT=$@ \
-	    $(TOP_OPENROAD) -log $(TOP_BUILD)/6_3_eco2.log flow/scripts/top_eco.tcl
-
 # The ECO's route ends with more router markers than the detailed route
 # stage left; a bounded route over the whole database starts the router's
 # rounds again.
-$(TOP_BUILD)/6_4_clean.odb: $(TOP_BUILD)/6_3_eco2.odb flow/scripts/top_clean.tcl flow/scripts/top_droute.tcl $(TOP_LATE_LIBS)
+$(TOP_BUILD)/6_4_clean.odb: $(TOP_BUILD)/6_3_eco.odb flow/scripts/top_clean.tcl flow/scripts/top_droute.tcl $(TOP_LATE_LIBS)
 	$(TOP_LATE_ENV) TOP_DB=$< TOP_OUT=$@ \
 	    $(TOP_OPENROAD) -log $(TOP_BUILD)/6_4_clean.log flow/scripts/top_clean.tcl
 

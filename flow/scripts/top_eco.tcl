@@ -6,10 +6,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set reports $::env(TOP_REPORTS)
 set block [ord::get_db_block]
-# The ECO runs twice: the second pass repairs on the extraction of the
-# first's result, since the first times its new nets from placement. Each
-# pass names its reports by its own prefix.
-set prefix [expr {[info exists ::env(TOP_ECO_PASS)] && $::env(TOP_ECO_PASS) ne "1" ? "eco$::env(TOP_ECO_PASS)" : "eco"}]
 
 # ROUTED PARASITICS
 # The last setup and hold misses show only on extracted wires, so the repair
@@ -98,8 +94,56 @@ foreach net [$block getNets] {
     }
     incr rerouted
 }
+
+# A pin beside a new or resized cell can lose its access point, and the
+# router then stops with DRT-1231. The signal nets of each cell that stands
+# within neighbour_gap of a changed one, in its row or the rows above and
+# below, lose their wires too; clock nets keep theirs. In top_route_8 this
+# did not prevent the stops, which came on the same scan pins as before
+# (not beside a changed cell), and it tripled the nets routed again.
+set neighbour_gap 0.3
+set dbu [$block getDbUnitsPerMicron]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+set cleared 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    set box [$inst getBBox]
+    set low [expr {[$box xMin] - $neighbour_gap * $dbu}]
+    set high [expr {[$box xMax] + $neighbour_gap * $dbu}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set beside {}
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+        if {[dict exists $rows $y]} {
+            lappend beside {*}[dict get $rows $y]
+        }
+    }
+    foreach entry $beside {
+        lassign $entry x0 x1 other
+        if {$other eq $inst || $x1 < $low || $x0 > $high} continue
+        incr neighbours
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+    }
+}
+puts "top_eco: $neighbours cells beside changed ones, $cleared of their nets lose their wires"
+set rerouted [expr {$rerouted + $cleared}]
 puts "top_eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/${prefix}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 global_connect
 
 # ECO ROUTE
@@ -110,8 +154,8 @@ if {$rerouted} {
         set iterations [list -droute_end_iter $::env(TOP_DROUTE_ITERATIONS)]
     }
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-    route_with_retry top_eco $reports/${prefix}_drc.rpt $iterations
-    check_antennas -report_file $reports/${prefix}_antennas.rpt
+    route_with_retry top_eco $reports/eco_drc.rpt $iterations
+    check_antennas -report_file $reports/eco_antennas.rpt
     if {![design_is_routed]} {
         error "top_eco: nets left unrouted"
     }
