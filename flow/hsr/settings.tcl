@@ -100,6 +100,8 @@ set eco_slew_margin 20
 # rounds left 246, 246, 246, 74, 25, 10 and 10 markers (43 minutes at 6
 # threads, the last three rounds 4 minutes).
 set cleanup_route_iterations 6
+# Passes of the cleanup route, each of those rounds
+set cleanup_route_passes 2
 
 # FILL
 # Plain fillers only, since decaps placed after routing can break spacing to

@@ -4,15 +4,29 @@
 # bounded rounds of its own. A further bounded detailed route over the whole
 # routed database, with no change to cells or nets, starts the router's
 # rounds again from the routed wires: on top_route_7's ECO database, seven
-# rounds took its 613 markers to 10 (top_clean_try).
+# rounds took its 613 markers to 10 (top_clean_try). top_route_8's ECO left
+# 10,331 and seven rounds left 358, so a second pass follows, which left 9
+# there.
 read_db $::env(TOP_DB)
 source [file dirname [info script]]/top_libs.tcl
 source [file dirname [info script]]/top_droute.tcl
 set reports $::env(TOP_REPORTS)
 set iterations [expr {[info exists ::env(TOP_CLEANUP_ITERATIONS)] ? $::env(TOP_CLEANUP_ITERATIONS) : $cleanup_route_iterations}]
 
+set passes [expr {[info exists ::env(TOP_CLEANUP_PASSES)] ? $::env(TOP_CLEANUP_PASSES) : $cleanup_route_passes}]
+
+# Each pass starts the rounds again; a pass that leaves no marker ends the
+# stage.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-route_with_retry top_clean $reports/clean_drc.rpt [list -droute_end_iter $iterations]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+    route_with_retry top_clean $reports/clean_drc.rpt [list -droute_end_iter $iterations]
+    set handle [open $reports/clean_drc.rpt]
+    set markers [regexp -all {violation type:} [read $handle]]
+    close $handle
+    file copy -force $reports/clean_drc.rpt $reports/clean_drc_$pass.rpt
+    puts "top_clean: pass $pass left $markers markers"
+    if {!$markers} break
+}
 check_antennas -report_file $reports/clean_antennas.rpt
 if {![design_is_routed]} {
     error "top_clean: nets left unrouted"
