@@ -252,10 +252,14 @@ the flow or of sign-off.
        routes the spread over every register of the unit is then 89.1 ps at
        SS and 89.2 ps at FF (``top_skew_try``). Routed (``top_route_7``),
        ``make skew`` reads 102.6 ps at SS and 97.8 ps at FF, against 363.7
-       and 242.0 ps in ``top_route_6``. Open: flat timing reads each pipe's
-       flops about 35 ps later than its view's clock-tree path, on which the
-       tree is balanced (see P12), so the spread at SS is 2.6 ps over.
-     - ``make skew``, ``top_route_3``, ``top_skew_try``, ``top_route_7`` (``runs/top_route.rst``)
+       and 242.0 ps in ``top_route_6``. Flat timing read each pipe's flops
+       about 35 ps later than its view's clock-tree path, on which the tree
+       was balanced; with the views fixed (see P12) the pipes' flops lie
+       around the top's registers, and ``make skew`` reads 101.5 ps at SS
+       and 95.4 ps at FF (``top_route_8``). Open: the routed west branch of
+       the pipes' clock arrives 35 to 45 ps after the east branch, against
+       about 25 ps on the global routes, so the spread at SS is 1.5 ps over.
+     - ``make skew``, ``top_route_3``, ``top_skew_try``, ``top_route_7``, ``top_route_8`` (``runs/top_route.rst``)
    * - P7
      - Found by flat timing. Inside a pipe the tck-to-clk synchronizers and
        the half-cycle path from each lockup latch into the pipe's first chain
@@ -342,8 +346,12 @@ the flow or of sign-off.
        from 2,237 to 1,702 (``top_route_6``). With ICGx4 clones per 16 um
        and slew repaired 30% under the limit at global route, the fourth
        round ended at 140 markers and sign-off counts 76 after the ECO, 52
-       of them at x = 100 to 200 um (``top_route_7``).
-     - ``top_route_3``, ``top_route_4``, ``top_band_try``, ``top_route_6``, ``top_route_7``
+       of them at x = 100 to 200 um (``top_route_7``). A cleanup route over
+       the whole database after the ECO took ``top_route_8``'s 10,331 ECO
+       markers to 9 in two passes, and sign-off's routing check passes with
+       none (with DRC and LVS).
+     - ``top_route_3``, ``top_route_4``, ``top_band_try``, ``top_route_6``, ``top_route_7``,
+       ``top_clean_try``, ``top_route_8``
    * - P12
      - Found by flat timing. The pipe's timing views time every input with
        the 16 ps edge of a buffer, and neither the views nor the top's SDC
@@ -368,7 +376,19 @@ the flow or of sign-off.
        clock-tree path is timed from the same 16 ps edge at ``clk``, and in
        ``top_route_7`` flat timing reads each pipe's flops about 35 ps later
        than the views do, which takes ``make skew`` 2.6 ps over its limit at
-       SS. Open: the views still time their inputs and their clock at a
-       buffer's edge and carry no transition limit of their own.
+       SS. Sessions on the final netlists showed why: the top drives the
+       north pipes' ``clk`` pins with a 76 to 95 ps edge over the M7 climb
+       and the south ones' with 14 to 20 ps, the views were timed from an
+       ideal edge, and write_timing_model stated a ``max_clock_tree_path``
+       12.4 ps under the latest arrival of its own session. The routed
+       pipe's views are now timed with the mean edge of the eight pins (52,
+       51 and 49 ps at SS, TT and FF), their clock-tree paths are the
+       arrivals read in that session, and the tree balances against the
+       middle of the pipe's late arrivals beside the view (250.9 ps at SS,
+       against 220.0 before). Open: one view serves all eight pipes, so a
+       south pipe's flops read about 8 ps earlier and a north pipe's 8 ps
+       later in flat timing than in the view; the data inputs are still
+       timed at a buffer's edge, and the views carry no transition limit of
+       their own.
      - ``make flat-timing`` on ``top_route_3`` and ``pipe_route_4``,
-       ``top_band_try``, ``top_route_6``, ``top_route_7``
+       ``top_band_try``, ``top_route_6``, ``top_route_7``, ``top_route_8``

@@ -200,6 +200,26 @@ only data paths.
      - 0
      - 76 router markers, DRC 18 in 266 windows, LVS 9 shorts
      - 4,670.9 (sign-off)
+   * - `top_clean_try <top_route.rst>`_
+     - a47f771 (ECO database of ``top_route_7``), 8ca515d (cleanup route)
+     - hsr
+     - cleanup route of seven rounds after ``top_route_7``'s ECO, fill, GDS, sign-off (open items)
+     - -5.9
+     - -5.9
+     - +6.3 (FF)
+     - 0
+     - 8 router markers, DRC 2 in one rule, LVS 2 shorts
+     - 4,670.9 (sign-off)
+   * - `top_route_8 <top_route.rst>`_
+     - 2f7271a (views, tree, routes), 6d4dab5 (ECO), current flow (two cleanup passes, final)
+     - hsr
+     - four rounds of detailed route, ECO of four rounds, two cleanup passes of seven rounds, fill, GDS, sign-off (open items)
+     - -53.9
+     - -53.9
+     - +7.8 (FF)
+     - 0
+     - 0 router markers, DRC 0 in 266 windows, LVS clean
+     - 4,713.0 (sign-off)
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad
