@@ -63,7 +63,7 @@ Known weaknesses: four surviving mutants that no test catches yet (an extra idle
 
 ## Test command
 
-`bash .ci/run` runs `make ci`, which runs `scripts/ci.sh`: sign-off of function (lock, design, bench, coverage and mutants) at both levels, and beside it the pipe's flow through global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on the globally placed pipe, views of the placed pipe, the top through placement with its floorplan check against those views, and `signoff run --early` on the placed top. It prints `N passed, N failed` and fails if any step fails. At 93b9e50 it gave `ci: 8 passed, 0 failed` in about 27 minutes on this machine's 15 cores while an ECO and a detailed route ran beside it (23 minutes alone at fe1d211), from a clean clone with an empty HOME.
+`bash .ci/run` runs `make ci`, which runs `scripts/ci.sh`: sign-off of function (lock, design, bench, coverage and mutants) at both levels, and beside it the pipe's flow through global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on the globally placed pipe, views of the placed pipe, the top through placement with its floorplan check against those views, and `signoff run --early` on the placed top. It prints `N passed, N failed` and fails if any step fails. At 747bd61 it gave `ci: 8 passed, 0 failed` in about 15 minutes on this machine's 15 cores, from a clean clone with an empty HOME, while a partial sign-off run of the top ran beside it (27 minutes at 93b9e50 beside an ECO and a detailed route).
 
 ## Tools
 
