@@ -95,3 +95,7 @@ max = 128.5
 [[goal]]
 figure = "bench_workload_prims"
 min = 128
+
+[[goal]]
+figure = "die_area_um2"
+max = 128555

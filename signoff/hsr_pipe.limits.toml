@@ -31,3 +31,7 @@ top_supply_layer = "M6"
 macro_mw.fakeregfile_128x64 = 1.5
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[goal]]
+figure = "die_area_um2"
+max = 12867
