@@ -2,11 +2,27 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# Runs repeat exactly only at a fixed thread count.
-THREADS ?= 8
+# Runs repeat exactly only at a fixed thread count, so every stage of both
+# levels runs at this one count, and the count is part of each stage's stamp.
+THREADS ?= 14
 export THREADS
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# CONTENT STAMPS
+# Each stage waits on the previous stage's result and on a stamp of its own
+# sources (scripts, constraints, settings, views), never on the sources'
+# dates. The stamp holds the thread count and the SHA-256 of each source and
+# is written again only when they change, so a new checkout over a kept build
+# folder starts again at the first stage whose inputs changed.
+.PHONY: FORCE
+FORCE:
+STAMP := bash scripts/input_stamp.sh
+# $(call stamp,STAMP_FILE,SOURCES) defines the rule of one stamp.
+define stamp
+$(1): $(2) FORCE
+	@$$(STAMP) $$@ "threads $$(THREADS)" $(2)
+endef
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command
 # line. DFFHQx4 has no scan twin, which leaves DFFHQN for the scan swap.
@@ -22,7 +38,8 @@ MACRO_LIB := build/lib/fakeregfile_128x64.lib
 
 lib: $(MACRO_LIB)
 
-$(MACRO_LIB): flow/lib_nopower.tcl $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+$(eval $(call stamp,build/lib/fakeregfile_128x64.inputs,flow/lib_nopower.tcl $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib))
+$(MACRO_LIB): build/lib/fakeregfile_128x64.inputs
 	tclsh flow/lib_nopower.tcl $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $@
 
 # PIPE
@@ -51,7 +68,8 @@ pipe-views: $(PIPE)/views/hsr_pipe.lef $(PIPE)/views/hsr_pipe_ss.lib $(PIPE)/vie
 flow/hsr_pipe/pins.txt: flow/hsr_pipe/make_pins.tcl
 	tclsh $< $@
 
-$(PIPE)/1_synth.v: designs/hsr_pipe.json $(PIPE_RTL) flow/hsr_pipe/config.mk $(PIPE_SDC) $(MACRO_LIB)
+$(eval $(call stamp,$(PIPE)/1_synth.inputs,designs/hsr_pipe.json $(PIPE_RTL) flow/hsr_pipe/config.mk $(PIPE_SDC) $(MACRO_LIB)))
+$(PIPE)/1_synth.v: $(PIPE)/1_synth.inputs
 	mkdir -p $(PIPE)/reports $(PIPE)/logs
 	rm -f $(PIPE_RESULTS)/1_*
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/hsr_pipe/config.mk \
@@ -60,31 +78,39 @@ $(PIPE)/1_synth.v: designs/hsr_pipe.json $(PIPE_RTL) flow/hsr_pipe/config.mk $(P
 	cp $(PIPE_ORFS)/reports/asap7/hsr_pipe/base/synth_stat.txt $(PIPE)/reports/1_synth_stat.txt
 	cp $(PIPE_RESULTS)/1_2_yosys.v $@
 
-$(PIPE)/2_floorplan.odb: $(PIPE)/1_synth.v flow/scripts/floorplan.tcl flow/hsr_pipe/pins.txt $(PIPE_COMMON)
+$(eval $(call stamp,$(PIPE)/2_floorplan.inputs,flow/scripts/floorplan.tcl flow/hsr_pipe/pins.txt $(PIPE_COMMON)))
+$(PIPE)/2_floorplan.odb: $(PIPE)/1_synth.v $(PIPE)/2_floorplan.inputs
 	$(PIPE_STAGE) $(OPENROAD) -log $(PIPE)/logs/2_floorplan.log flow/scripts/floorplan.tcl
 
-$(PIPE)/3_pdn.odb: $(PIPE)/2_floorplan.odb flow/scripts/pdn.tcl $(PIPE_COMMON)
+$(eval $(call stamp,$(PIPE)/3_pdn.inputs,flow/scripts/pdn.tcl $(PIPE_COMMON)))
+$(PIPE)/3_pdn.odb: $(PIPE)/2_floorplan.odb $(PIPE)/3_pdn.inputs
 	$(PIPE_STAGE) $(OPENROAD) -log $(PIPE)/logs/3_pdn.log flow/scripts/pdn.tcl
 
-$(PIPE)/4_1_global.odb: $(PIPE)/3_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_swap.tcl \
-		flow/scripts/scan_stitch.tcl $(PIPE_SDC) $(PIPE_COMMON)
+$(eval $(call stamp,$(PIPE)/4_1_global.inputs,flow/scripts/global_place.tcl flow/scripts/scan_swap.tcl \
+	flow/scripts/scan_stitch.tcl $(PIPE_SDC) $(PIPE_COMMON)))
+$(PIPE)/4_1_global.odb: $(PIPE)/3_pdn.odb $(PIPE)/4_1_global.inputs
 	$(PIPE_STAGE) $(OPENROAD) -log $(PIPE)/logs/4_1_global.log flow/scripts/global_place.tcl
 
-$(PIPE)/4_place.odb: $(PIPE)/4_1_global.odb flow/scripts/place.tcl flow/scripts/layout_image.py $(PIPE_SDC) $(PIPE_COMMON)
+$(eval $(call stamp,$(PIPE)/4_place.inputs,flow/scripts/place.tcl flow/scripts/layout_image.py $(PIPE_SDC) $(PIPE_COMMON)))
+$(PIPE)/4_place.odb: $(PIPE)/4_1_global.odb $(PIPE)/4_place.inputs
 	$(PIPE_STAGE) $(OPENROAD) -log $(PIPE)/logs/4_place.log flow/scripts/place.tcl
 	IMAGE_DEF=$(PIPE)/4_place.def IMAGE_PNG=$(PIPE)/reports/4_place.png klayout -zz -r flow/scripts/layout_image.py
 
 # CLOCK TREE, ROUTING AND FILL
-$(PIPE)/5_cts.odb: $(PIPE)/4_place.odb flow/scripts/cts.tcl $(PIPE_SDC) $(PIPE_COMMON)
+$(eval $(call stamp,$(PIPE)/5_cts.inputs,flow/scripts/cts.tcl $(PIPE_SDC) $(PIPE_COMMON)))
+$(PIPE)/5_cts.odb: $(PIPE)/4_place.odb $(PIPE)/5_cts.inputs
 	$(PIPE_STAGE) $(OPENROAD) -log $(PIPE)/logs/5_cts.log flow/scripts/cts.tcl
 
-$(PIPE)/5_1_grt.odb: $(PIPE)/5_cts.odb flow/scripts/route.tcl $(PIPE_SDC) $(PIPE_COMMON)
+$(eval $(call stamp,$(PIPE)/5_1_grt.inputs,flow/scripts/route.tcl $(PIPE_SDC) $(PIPE_COMMON)))
+$(PIPE)/5_1_grt.odb: $(PIPE)/5_cts.odb $(PIPE)/5_1_grt.inputs
 	$(PIPE_STAGE) ROUTE_STEP=global $(OPENROAD) -log $(PIPE)/logs/5_1_grt.log flow/scripts/route.tcl
 
-$(PIPE)/6_route.odb: $(PIPE)/5_1_grt.odb flow/scripts/route.tcl $(PIPE_COMMON)
+$(eval $(call stamp,$(PIPE)/6_route.inputs,flow/scripts/route.tcl $(PIPE_COMMON)))
+$(PIPE)/6_route.odb: $(PIPE)/5_1_grt.odb $(PIPE)/6_route.inputs
 	$(PIPE_STAGE) ROUTE_STEP=detailed $(OPENROAD) -log $(PIPE)/logs/6_route.log flow/scripts/route.tcl
 
-$(PIPE)/6_final.odb: $(PIPE)/6_route.odb flow/scripts/final.tcl $(PIPE_SDC) $(PIPE_COMMON)
+$(eval $(call stamp,$(PIPE)/6_final.inputs,flow/scripts/final.tcl $(PIPE_SDC) $(PIPE_COMMON)))
+$(PIPE)/6_final.odb: $(PIPE)/6_route.odb $(PIPE)/6_final.inputs
 	$(PIPE_STAGE) $(OPENROAD) -log $(PIPE)/logs/6_final.log flow/scripts/final.tcl
 
 # The layer file names its LEFs relative to the DEF's folder, so it is
@@ -102,7 +128,8 @@ $(PIPE)/6_final.gds: $(PIPE)/6_final.odb
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(PIPE)/logs/6_gds.log 2>&1 \
 		|| { tail -20 $(PIPE)/logs/6_gds.log; rm -f $@; exit 1; }
 
-$(PIPE)/reports/6_final.png: $(PIPE)/6_final.odb flow/scripts/layout_image.py
+$(eval $(call stamp,$(PIPE)/reports/6_final_png.inputs,flow/scripts/layout_image.py))
+$(PIPE)/reports/6_final.png: $(PIPE)/6_final.odb $(PIPE)/reports/6_final_png.inputs
 	IMAGE_DEF=$(PIPE)/6_final.def IMAGE_PNG=$@ klayout -zz -r flow/scripts/layout_image.py
 
 # Timing of the placed pipe at SS, one session a mode.
@@ -116,7 +143,8 @@ pipe-timing: $(PIPE)/4_place.odb
 # VIEWS
 # One session a corner: with several corners loaded, every view gets the slow
 # clock to output.
-$(PIPE)/views/hsr_pipe_%.lib: $(PIPE)/6_final.odb flow/scripts/views.tcl $(PIPE_SDC) $(PIPE_COMMON)
+$(eval $(call stamp,$(PIPE)/views.inputs,flow/scripts/views.tcl $(PIPE_SDC) $(PIPE_COMMON)))
+$(PIPE)/views/hsr_pipe_%.lib: $(PIPE)/6_final.odb $(PIPE)/views.inputs
 	mkdir -p $(@D)
 	$(PIPE_STAGE) VIEW_CORNER=$* $(OPENROAD) -log $(PIPE)/logs/views_$*.log flow/scripts/views.tcl
 
@@ -167,6 +195,8 @@ clean-pipe:
 -include scripts/checks_sim.mk
 -include scripts/checks_analysis.mk
 -include scripts/views_top.mk
+-include scripts/checks_bist.mk
+-include scripts/handoff.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

@@ -30,16 +30,18 @@ signoff_step() {
 # LEVELS
 step macro_lib make lib
 step pipe_gds make pipe-final pipe-views
-signoff_step pipe_signoff signoff/hsr_pipe.toml
+signoff_step pipe_signoff signoff/hsr_pipe.toml -j 9 --record
 step top_gds make top-gds TOP_PIPE_VIEWS="$PWD/build/hsr_pipe/views"
-signoff_step top_signoff signoff/hsr.toml
+signoff_step top_signoff signoff/hsr.toml -j 9 --record
 
 # PROJECT CHECKS
 step scan_view make scan-view
 step scan_shift make scan-sim
 step reset_x make reset-sim
-step flat_timing make flat-timing skew
+step flat_timing make flat-timing
+step skew make skew
 step slvt_util make slvt-util
+step bist make bist-sim-top
 
 echo
 cat "$LOGS/results"
