@@ -17,6 +17,9 @@ set min_clock_layer M4
 set place_density 0.65
 set unit_chains 32
 set pipe_chains 4
+# Buffer of its own for each north-pipe input on a shared net, at the top of
+# the strip (top_place.tcl). Its load is one pin behind about 130 um of wire.
+set north_input_buffer BUFx4f_ASAP7_75t_L
 
 # CLOCK TREE
 # The platform's clock wire estimate (51 ohm/um) is nearly three times M5's,
@@ -90,7 +93,7 @@ set groute_slew_margin 30
 # ECO
 # The routed database is repaired on its own extraction, which matched
 # sign-off's setup within 0.1 ps and its hold within 8 ps in top_route_3.
-set eco_setup_margin 5
+set eco_setup_margin 15
 set eco_hold_margin 8
 # Slew repaired to this percentage under the limit
 set eco_slew_margin 20

@@ -243,53 +243,11 @@ if {[llength $wide_nets]} {
     puts "top_$stage: [llength $wide_nets] nets into the pipes widened"
 }
 
-# A pin beside a new or resized cell can lose its access point, and the
-# router then stops with DRT-1231. The signal nets of each cell that stands
-# within neighbour_gap of a changed one, in its row or the rows above and
-# below, lose their wires too; clock nets keep theirs. In top_route_8 this
-# did not prevent the stops, which came on the same scan pins as before
-# (not beside a changed cell), and it tripled the nets routed again.
-set neighbour_gap 0.3
-set dbu [$block getDbUnitsPerMicron]
-set rows {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours 0
-set cleared 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] isBlock]} continue
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-    set box [$inst getBBox]
-    set low [expr {[$box xMin] - $neighbour_gap * $dbu}]
-    set high [expr {[$box xMax] + $neighbour_gap * $dbu}]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    set beside {}
-    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-        if {[dict exists $rows $y]} {
-            lappend beside {*}[dict get $rows $y]
-        }
-    }
-    foreach entry $beside {
-        lassign $entry x0 x1 other
-        if {$other eq $inst || $x1 < $low || $x0 > $high} continue
-        incr neighbours
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr cleared
-            }
-        }
-    }
-}
-puts "top_$stage: $neighbours cells beside changed ones, $cleared of their nets lose their wires"
-set rerouted [expr {$rerouted + $cleared}]
+# Only the nets whose pins changed or moved are routed again. Taking the
+# wires off the nets of the cells beside each changed one as well, against
+# DRT-1231, tripled the nets routed again in top_route_8 (2,149 against 678)
+# and did not prevent the stops, which came on the same scan pins as before;
+# route_with_retry handles a stop instead.
 puts "top_$stage: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 global_connect

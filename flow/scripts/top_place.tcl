@@ -74,6 +74,41 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 source [file dirname [info script]]/top_scan_stitch.tcl
 
+# NORTH PIPE INPUTS
+# A north pipe's pins face the row channel, about 110 um above the strip, and
+# no row stands between the pipes. On a shared net such a pin hung at the far
+# end of the whole tree, and the command bus reached the north pipes at up to
+# 345 ps once extracted, where the estimates had read it well under the limit.
+# Each such pin gets a buffer of its own at the top of the strip, under the
+# pin, marked dont_touch so that repair keeps it.
+set north_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+set strip_top [$channel yMax]
+set north_y [expr {$strip_top / double($dbu) - 0.4}]
+foreach pipe [$block getInsts] {
+    if {[[$pipe getMaster] getName] ne "hsr_pipe"} continue
+    if {[lindex [$pipe getOrigin] 1] < $strip_top + [[$pipe getMaster] getHeight]} continue
+    foreach iterm [$pipe getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] in {clk tck}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set pin_name [$pipe getName]/[[$iterm getMTerm] getName]
+        set name [regsub -all {[^A-Za-z0-9_]} [$pipe getName]_[[$iterm getMTerm] getName] _]
+        insert_buffer -buffer_cell $north_input_buffer -load_pins [list [sta::find_pin $pin_name]] \
+            -location [list $x $north_y] -buffer_name north_in_$name -net_name north_in_$name
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $north_input_buffer} {
+            error "top_place: no buffer ahead of $pin_name"
+        }
+        [$driver getInst] setDoNotTouch 1
+        incr north_buffers
+    }
+}
+puts "top_place: $north_buffers north-pipe inputs on shared nets buffered at the top of the strip"
+
 # PORT BUFFERS AND REPAIR
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
