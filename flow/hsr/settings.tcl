@@ -17,7 +17,7 @@ set min_clock_layer M4
 set place_density 0.65
 set unit_chains 32
 set pipe_chains 4
-# Buffer of its own for each north-pipe input on a shared net, at the top of
+# Buffer of its own for each north-pipe input, at the top of
 # the strip (top_place.tcl). Its load is one pin behind about 130 um of wire.
 set north_input_buffer BUFx4f_ASAP7_75t_L
 

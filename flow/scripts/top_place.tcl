@@ -76,11 +76,11 @@ source [file dirname [info script]]/top_scan_stitch.tcl
 
 # NORTH PIPE INPUTS
 # A north pipe's pins face the row channel, about 110 um above the strip, and
-# no row stands between the pipes. On a shared net such a pin hung at the far
-# end of the whole tree, and the command bus reached the north pipes at up to
-# 345 ps once extracted, where the estimates had read it well under the limit.
-# Each such pin gets a buffer of its own at the top of the strip, under the
-# pin, marked dont_touch so that repair keeps it.
+# no row stands between the pipes. Reached through a shared tree, the command
+# bus arrived at the north pipes at up to 345 ps once extracted, where the
+# estimates had read it well under the limit. Every north-pipe input gets a
+# buffer of its own at the top of the strip, under its pin, so that its last
+# wire is one straight climb to one pin.
 set north_buffers 0
 set dbu [$block getDbUnitsPerMicron]
 set strip_top [$channel yMax]
@@ -92,7 +92,6 @@ foreach pipe [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
         if {[[$iterm getMTerm] getName] in {clk tck}} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} continue
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set pin_name [$pipe getName]/[[$iterm getMTerm] getName]
@@ -103,11 +102,10 @@ foreach pipe [$block getInsts] {
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $north_input_buffer} {
             error "top_place: no buffer ahead of $pin_name"
         }
-        [$driver getInst] setDoNotTouch 1
         incr north_buffers
     }
 }
-puts "top_place: $north_buffers north-pipe inputs on shared nets buffered at the top of the strip"
+puts "top_place: $north_buffers north-pipe inputs buffered at the top of the strip"
 
 # PORT BUFFERS AND REPAIR
 buffer_ports -inputs -outputs
