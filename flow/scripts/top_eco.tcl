@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$groute_top_layer -clock $min_clock_layer-$groute_top_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
 set_global_routing_layer_adjustment $groute_top_layer 1.0
+channel_layer_adjustments
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $lib_corners {

@@ -58,3 +58,50 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent -verbose
     set_dont_use $delay_cells
 }
+
+# PIPE CHANNELS
+# The global router's cost sends a climb to a north pipe through the nearest
+# channel whenever the pipe's edge is within about 30 um, and there it took
+# M3 and M2, the most resistive layers: the command bus then reached the north
+# pipes at up to 343 ps on the global routes. With M2, M3 and M5 closed in the
+# column channels and at the die's east and west edges, and M2 and M3 in the
+# row channel, the climbs run straight up on M7 over the south pipes
+# (1,188 nets, 132 mm of M7 against 82 mm before).
+proc channel_layer_adjustments {} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set die [$block getDieArea]
+    set columns {}
+    set south_low {}
+    set south_high {}
+    set north_low {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend columns [list [$box xMin] [$box xMax]]
+        if {$south_low eq "" || [$box yMin] < $south_low} {
+            set south_low [$box yMin]
+            set south_high [$box yMax]
+        }
+        if {$north_low eq "" || [$box yMin] > $north_low} {
+            set north_low [$box yMin]
+        }
+    }
+    set columns [lsort -unique -integer -index 0 $columns]
+    set edges [list [$die xMin]]
+    foreach column $columns {
+        lappend edges {*}$column
+    }
+    lappend edges [$die xMax]
+    foreach {low high} $edges {
+        if {$high <= $low} continue
+        foreach layer {M2 M3 M5} {
+            set_global_routing_region_adjustment [list [expr {$low / $dbu}] [expr {$south_low / $dbu}] \
+                [expr {$high / $dbu}] [expr {$north_low / $dbu}]] -layer $layer -adjustment 1.0
+        }
+    }
+    foreach layer {M2 M3} {
+        set_global_routing_region_adjustment [list [expr {[$die xMin] / $dbu}] [expr {$south_high / $dbu}] \
+            [expr {[$die xMax] / $dbu}] [expr {$north_low / $dbu}]] -layer $layer -adjustment 1.0
+    }
+}
