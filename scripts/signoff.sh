@@ -43,6 +43,11 @@ step skew make skew
 step slvt_util make slvt-util
 step bist make bist-sim-top
 
+# HAND-OFF
+step top_views make top-views
+step pipe_sdc make pipe-sdc-views
+step handoff make handoff HANDOFF_TAP_SEQUENCES=tests/cases/tap_mbist.vec
+
 echo
 cat "$LOGS/results"
 failed=$(grep -c ' FAILED$' "$LOGS/results")

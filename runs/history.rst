@@ -1,0 +1,153 @@
+Status history
+==============
+
+This is the unit's status after each run that moved it, newest first. The
+figures of every run are in *Runs*, and the cause and fix behind each step are
+in the run records. Timing and power rest on the typical-only SRAM view, so
+every slack and power figure here is an estimate.
+
+By run
+------
+
+``top_route_9``
+~~~~~~~~~~~~~~~
+
+* The whole top by ``make top-gds`` with the flow of 06ef5b7, whose ECO widens
+  slow pipe-input nets on M3 to M7 only.
+* It was in its first cleanup route when last recorded and has no sign-off
+  (*Top power grid, clock tree and routing*, section Ninth pass).
+
+``pipe_route_6``
+~~~~~~~~~~~~~~~~
+
+* The pipe with a BUFx12f on every output (eda5654), rebuilt by
+  ``make pipe-final pipe-views`` from an empty build folder.
+* Same figures as ``pipe_route_5``: SIGNOFF PASS hsr_pipe, 27 passed, setup
+  +56.1 ps at SS and hold +9.1 ps at FF, recorded in ``runs/signoff.csv``.
+
+``top_eco2_try``
+~~~~~~~~~~~~~~~~
+
+* A second top ECO pass with a balance of the pipes' clock branch, on
+  ``top_route_8``'s cleaned database, with the flow of b8c0d25 without its
+  pipe-input rule.
+* Sign-off passed slack (setup +10.0 ps at SS, hold +7.7 ps at FF), routing,
+  DRC, LVS and clocks.
+* The project's flat timing read setup +3.1 ps at SS and hold +7.5 ps at FF,
+  and its skew 84.8 ps at SS and 89.9 ps at FF.
+* It missed electrical on 2 pipe inputs at SS (344.7 and 322.3 ps). The
+  committed flow now widens such nets on M3 to M7 in the ECO (06ef5b7).
+* Its levels check failed because the pipe's sign-off had been written to
+  another folder.
+* Setup and the skew across the hierarchy are closed on this database.
+  Electrical and the top's record stay open in ``signoff/pending``.
+
+``top_route_8``
+~~~~~~~~~~~~~~~
+
+* Tree, global and detailed route of 2f7271a, the ECO of 6d4dab5, and the two
+  cleanup passes of 747bd61's stage, run then as two sessions.
+* The top reads the routed pipe's views timed with the clock edge that it
+  drives into their pins. It has its bump-fed grid, a 320 ps transition limit
+  on every pin, a register tree with short leaves balanced behind its clock
+  gates, ICGx4 clones of the wide clock gates with each slow group split, the
+  pipes' clock branch balanced on the pipe's measured clock arrivals, scan
+  chains ordered by clock leaf, hold repaired with delay cells, an ECO on its
+  own extraction and a cleanup route after it.
+* Its full sign-off run passes 24 checks. Among them are routing, DRC and LVS
+  (no router marker, no DRC marker in the windows read, LVS clean). Those
+  three had failed only on their own pending rows, which nothing fails under
+  any more and which are removed.
+* Also passing: clocks (clock-pin slew 40.7 ps at TT, port skew on clk at most
+  36.0 ps), equiv and rtl, placement, grid, structure, crossings, gatesim,
+  power, IR drop and sdc. Hold passes in every mode and corner.
+* It misses setup by 53.9 ps at SS on one path into a scan output port, and
+  signal slew on 37 pins at SS, both on nets that the ECO buffered.
+* Until a later full run replaces them, the README's figures are this run's
+  and ``pipe_route_4``'s.
+
+``pipe_route_4``
+~~~~~~~~~~~~~~~~
+
+* The pipe ``hsr_pipe`` routed to GDS, and its full sign-off run gives SIGNOFF
+  PASS (landed in b7ff1ef).
+
+What closed, and where
+----------------------
+
+* The RTL of both levels at full size (8 pipes, 64 macros, 8 lanes), the
+  reference model and the self-checking bench (12 runs), with lock, design,
+  bench, coverage and mutants passing at both levels in CI.
+* The pipe: clock tree, routing, fill, GDS, LEF and Liberty at SS, TT and FF
+  (one corner a session, written without a driving cell on the clock), and
+  SIGNOFF PASS in every mode at every corner, with hold at least 8.8 ps, so
+  that flat timing keeps the 5 ps margin of the block.
+* Scan: placement-ordered chains at both levels, balanced to 0.08%, with a
+  lockup latch at every pipe entry, and the chain definition view
+  (``make scan-view``).
+* The scan shift simulation through every chain (``make scan-sim``) and the
+  four-state reset simulation (``make reset-sim``), each seen to fail on the
+  bad inputs in ``tests/cases/`` (``make sim-cases``). Both pass on the pipe's
+  final netlist (``pipe_route_4``) and on the unit's final netlists of both
+  levels (``make scan-sim-top reset-sim-top``, ``top_route_8`` with
+  ``pipe_route_4``).
+* The scripts for flat timing (with each pipe's own exceptions applied to its
+  eight copies), skew across the hierarchy, SLVT share and utilization
+  (``make flat-timing skew slvt-util``), each seen to fail on a bad input, and
+  the unit's hand-off views (``make top-views``: LEF, Liberty at SS, TT and FF,
+  netlist, SPEF and SDC of each mode).
+* The top's constant outputs, unread inputs and clock-domain crossings, each
+  listed with its reason in ``signoff/hsr.toml``.
+* The top's ``equiv`` and ``rtl`` pass (``top_route_7``, ``top_route_8``).
+  Synthesis keeps register names and state encodings. The sign-off setting for
+  inserted scan holds each lockup latch's D pin in the functional compare,
+  since the scan stitch moves that D from ``scan_in``, where the RTL has it, to
+  the last flop of the latch's segment, and the latch drives only its pipe's
+  ``scan_in``, read only in shift. The shift through the latches rests on the
+  scan shift simulation.
+* The top's clock tree stage orders each chain's top flops by clock leaf once
+  the tree is built, which took the hold buffers from 5,837 to 2,250 and the
+  placed cells from 27,883 to 24,417 (``top_route_4``). An ECO stage repairs
+  slew, setup and hold on the routed database's own extraction
+  (``make top-eco``).
+* The top's SDC holds every pin, the pipes' inputs included, to the kit's
+  320 ps transition limit, so placement buffers the command bus that had
+  reached the pipes with 1 ns edges (review item P12, in part).
+* The top's clock leaves stay short along the thin band. The tree builder's
+  cluster diameter is scaled by the band's height, so the stage asks for 3 um,
+  splits any leaf whose slowest clock pin is over 40 ps at SS, and gives each
+  delay chain of the register balance a nearby group.
+* The clock gates whose registers spread along the band are cloned by place
+  (ICGx4, one a 16 um group), and a clone's group that is still slow is split
+  like a leaf, with another clone for its far half. On the placement estimate
+  at SS no register clock pin is over 41 ps, and sign-off's clock check passes
+  at 40.7 ps at TT (``top_route_8``). It read 41.6 ps in ``top_route_7``, and
+  ``top_route_6``'s ICGx2 clones failed it at 94.8 ps.
+* The top's hold passes in every mode and corner at sign-off (+7.8 ps at FF in
+  ``top_route_8``, +6.6 ps in ``top_route_7``). The ECO and the final report
+  read the SDC again on the extracted wires, so the port budgets' reference
+  register is the one sign-off picks. Flat timing's hold passes too (+5.3 ps
+  at SS, +3.9 ps at FF, ``top_route_8``).
+* The routed pipe's views are timed with the mean clock edge that the top
+  drives into the eight pipe pins (52, 51 and 49 ps at SS, TT and FF). The
+  north pipes' pins see 76 to 95 ps over the M7 climb, the south pipes' 14 to
+  20 ps. The views' clock-tree paths are the arrivals that the views session
+  reads (write_timing_model stated the latest 12.4 ps short), and the early and
+  late ranges written beside each view set the top's clock balance (review
+  item P12, in part, and *Top power grid, clock tree and routing*, section
+  Pipe clock edge).
+* A cleanup route over the whole database follows the ECO
+  (``make top-cleanup``: up to two passes of seven rounds). It took
+  ``top_route_8``'s 10,331 ECO markers to 9, and sign-off's routing check
+  passes with no marker (``top_route_8``, against 76 in ``top_route_7``). On
+  ``top_route_7``'s ECO database one pass took 613 markers to 10
+  (``top_clean_try``, 8 by sign-off's count).
+
+Continuous integration
+----------------------
+
+* At 06ef5b7, ``make ci`` gave ``ci: 8 passed, 0 failed`` from a clean clone
+  with an empty HOME, beside the top's ECO route and the pipe's sign-off run.
+* At 747bd61 it gave 8 passed and 0 failed, and took about 15 minutes on the
+  machine's 15 cores.
+* At 93b9e50 it took 27 minutes, beside an ECO and a detailed route.
