@@ -101,7 +101,11 @@ the flow or of sign-off.
      - scan shift simulation (``make scan-sim``): the pipe's 4 chains pass on
        its routed netlist (``pipe_route_3``), the unit's 32 on the placed
        netlists only; ``mbist`` and ``tap`` pass in sign-off's gatesim on the
-       pipe's final netlist. The unit's final netlist is open.
+       pipe's final netlist. BIST through the TAP (``make bist-sim-top``)
+       passes with the pipe's final netlist in all eight copies and the
+       top's netlist after synthesis, clock tree and detailed route of
+       ``top_route_10``. The
+       unit's final netlist is open.
    * - R9
      - 16 VDD bumps on about 410 x 205 um carry 96 mW of macros alone, about
        6 mW a bump, 1.5 times the current behind a drop of 2.7% with point
@@ -189,8 +193,11 @@ the flow or of sign-off.
      - The March test adds masked writes with read-back. Each SRAM wrapper XORs
        the macro's inputs, taken after the mux, into 8 flops on the scan chain.
      - ``mbist_fail`` (a write-mask bit of ``u_pipe0.u_tag_ram0`` held at
-       1 in the macro model, named by the BIST at address 0). The scan shift
-       simulation that exercises the observation flops is not written yet.
+       1 in the macro model, named by the BIST at address 0), and the case
+       ``depth_mask`` of ``make bist-sim-top`` (a write-mask bit of
+       ``u_pipe0.u_depth_ram3``, named at address 0 through the TAP on the
+       netlists). The scan shift simulation that exercises the observation
+       flops is not written yet.
    * - P1
      - Found at the first synthesis. The pipe has 5,068 flops against about
        2,900 planned (port registers and command FIFO, the bitmap, lane
