@@ -260,6 +260,16 @@ only data paths.
      - 0
      - 183 router markers after the ECO route
      - not read
+   * - `top_route_10 <top_route.rst>`_
+     - a4131bf (pipe), bcdc24d (top), clean clone, 14 threads
+     - hsr
+     - ECO route running when recorded
+     - +23.6 (before the ECO)
+     - 0
+     - -2.8 (before the ECO)
+     - 0
+     - 0 after detailed route; 3,538 in the ECO route's third attempt
+     - not read
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad

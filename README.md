@@ -8,7 +8,7 @@ The routed unit (`top_route_8`): the M9 and M8 straps over the eight pipes, the 
 
 ## Status
 
-**Not signed off.** The pipe passes sign-off (SIGNOFF PASS hsr_pipe in `pipe_route_4`, `pipe_route_5` and `pipe_route_6`). The top does not yet: its best full run, `top_route_8`, misses setup at SS on one path and signal slew on 37 pins, and the second ECO pass `top_eco2_try` closed setup and skew but missed electrical on 2 pins. `top_route_9`, the whole top with the current ECO, has no sign-off yet. Each miss stands in `signoff/pending` with its figure.
+**Not signed off.** The pipe passes sign-off (SIGNOFF PASS hsr_pipe in `pipe_route_4`, `pipe_route_5` and `pipe_route_6`). The top does not yet: its best full run, `top_route_8`, misses setup at SS on one path and signal slew on 37 pins, and the second ECO pass `top_eco2_try` closed setup and skew but missed electrical on 2 pins. `top_route_10` (a clean clone at 14 threads for every stage, pipe of a4131bf, top of bcdc24d) passed the pipe's sign-off again with the same figures as `pipe_route_6`, and took the top through detailed route with no marker and only one north-pipe input over 320 ps before the ECO (323.8 ps, against 82 over 256 ps in `top_route_9`); its ECO route was still running when this file was written, so the top has no sign-off from it. Each miss stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL has not changed since 884fa03, and the south-edge pin order `flow/hsr/pins.txt` is held from 7d98fae on (the floorplan reads it and `make top-check` in CI holds the placed top to it). The outline (507.06 x 253.53 um) is frozen with the bump map. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -46,7 +46,9 @@ The figures are those of the pipe's full sign-off run `pipe_route_4` (b7ff1ef), 
 
 Closed:
 - The RTL of both levels at full size (8 pipes, 64 macros, 8 lanes), the reference model and the self-checking bench, with lock, design, bench, coverage and mutants passing at both levels in CI.
-- The pipe to GDS with its abstract and Liberty views, and SIGNOFF PASS in every mode at every corner (`pipe_route_4`, `pipe_route_6`).
+- The pipe to GDS with its abstract and Liberty views, and SIGNOFF PASS in every mode at every corner (`pipe_route_4`, `pipe_route_6`, and `top_route_10` from a clean clone at 14 threads with the same figures).
+- Each stage of both levels waits on a stamp of its inputs' content and the thread count, and every stage runs at one thread count (14).
+- Gate-level BIST through the TAP from a generated tester sequence file (`make bist-sim-top`, 503 TCK cycles): all 64 macros pass, and a fault in one depth or tag macro, north or south, or in a depth macro's write mask, is named alone.
 - Scan chains at both levels, balanced to 0.08% with a lockup latch at every pipe entry, and the scan shift and four-state reset simulations on the final netlists (`top_route_8` with `pipe_route_4`).
 - At the top's sign-off: routing, DRC, LVS, clocks, equiv, rtl, IR drop, and hold in every mode and corner (`top_route_8`).
 - Setup and the skew across the hierarchy (`top_eco2_try`).
@@ -55,10 +57,13 @@ Closed:
 Open:
 - Setup at SS on one scan output path (-53.9 ps) and signal slew on 37 pins in `top_route_8`, and electrical on 2 pipe inputs in `top_eco2_try`.
 - Skew across the hierarchy (101.5 ps at SS) and flat setup (-1.7 ps at SS) on `top_route_8`.
-- The top's sign-off record, and a sign-off of `top_route_9`.
+- The top's sign-off record, and a sign-off of `top_route_10`.
+- The ECO's clock branch balance found no gain on `top_route_10` (spread 100.1 ps measured before the ECO, every choice predicted worse).
 - One pipe view serves eight pipes whose clock edges differ by up to 80 ps, and it carries no input transition limit.
-- The ECO's detailed route stops with DRT-1231 on the same few scan pins.
-- `make signoff` has not been run end to end, and no complete hand-off set has been collected.
+- The ECO's detailed route stops with DRT-1231 on D or scan pins of flops whose nets the repair changed, and each retry starts from the stopped attempt's partial routes (`top_route_10`: 136 nets to route, 3,538 markers after the third attempt's first round).
+- In `top_route_10` a few climbs to the north pipes near the die's west edge still ran on M3 in the outermost gcell column, which the global router's region adjustment did not reach.
+- `make signoff` has not been run end to end (`top_route_10` started as one and was restarted at the top's global route with a fix), and no complete hand-off set has been collected.
+- BIST through the TAP passes on the top's netlists up to detailed route (`top_route_10`), not yet on a final netlist.
 
 ## Test command
 
