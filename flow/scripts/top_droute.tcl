@@ -1,8 +1,13 @@
 # Detailed route of a routed database's changes, shared by the ECO and the
-# cleanup stage. The router can stop with DRT-1231 on a pin that lost its
-# access point beside a moved cell, on a net that was not touched
-# (top_route_6's first ECO, in its third round). That pin's net loses its
-# wires too and the route starts again, at most five times.
+# cleanup stage. The router can stop with DRT-1231 on a pin of an unchanged
+# flop whose net the repair changed, although pin access found a point for
+# every pin (top_route_10: D pins of distributor flops on 33-pin nets). A
+# retry from the stopped attempt's partial routes escalated each time
+# (top_route_8: 10,331 markers; top_route_10: 3,538 after the third
+# attempt's first round). After the first stop every signal and clock net
+# loses its wires and the whole block is routed again from the kept guides,
+# as the detailed route stage did. A later stop only unroutes the named
+# pin's net, at most four times.
 proc route_with_retry {stage drc_file arguments} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
@@ -19,6 +24,19 @@ proc route_with_retry {stage drc_file arguments} {
             error "$stage: detailed route stopped: $message"
         }
         foreach {- owner pin} $pins {
+            puts "$stage: DRT-1231 on $owner/$pin in attempt $attempt"
+        }
+        if {$attempt == 1} {
+            set cleared 0
+            foreach net [$block getNets] {
+                if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+            puts "$stage: $cleared nets lose their wires, the whole block is routed again"
+            continue
+        }
+        foreach {- owner pin} $pins {
             # The router prints the database's own name, escapes and all.
             set inst [$block findInst $owner]
             if {$inst eq "NULL"} {
@@ -31,7 +49,7 @@ proc route_with_retry {stage drc_file arguments} {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
-            puts "$stage: DRT-1231 on $owner/$pin, [$net getName] loses its wires, route again"
+            puts "$stage: [$net getName] loses its wires, route again"
         }
     }
 }

@@ -105,3 +105,30 @@ proc channel_layer_adjustments {} {
             [expr {[$die xMax] / $dbu}] [expr {$north_low / $dbu}]] -layer $layer -adjustment 1.0
     }
 }
+
+# The region adjustment did not reach the die's outermost gcell column, and
+# in top_route_10 climbs to u_pipe1 still ran up it on M3 (323.8 ps at the
+# pin). Obstructions close M2, M3 and M5 in the east and west edge margins
+# beside the pipes to both routers.
+proc edge_obstructions {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set die [$block getDieArea]
+    set low {}
+    set high {}
+    set west {}
+    set east {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$low eq "" || [$box yMin] < $low} { set low [$box yMin] }
+        if {$high eq "" || [$box yMin] > $high} { set high [$box yMin] }
+        if {$west eq "" || [$box xMin] < $west} { set west [$box xMin] }
+        if {$east eq "" || [$box xMax] > $east} { set east [$box xMax] }
+    }
+    foreach layer {M2 M3 M5} {
+        set layer [$tech findLayer $layer]
+        odb::dbObstruction_create $block $layer [$die xMin] $low $west $high
+        odb::dbObstruction_create $block $layer $east $low [$die xMax] $high
+    }
+}

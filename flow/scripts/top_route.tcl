@@ -19,6 +19,7 @@ if {$step eq "global"} {
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
     set_global_routing_layer_adjustment $groute_top_layer 1.0
     channel_layer_adjustments
+    edge_obstructions
     pin_access
     global_route -congestion_report_file $reports/route_global_congestion.rpt -allow_congestion -verbose
     estimate_parasitics -global_routing
