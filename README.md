@@ -57,6 +57,7 @@ Closed:
 Open:
 - Setup at SS on one scan output path (-53.9 ps) and signal slew on 37 pins in `top_route_8`, and electrical on 2 pipe inputs in `top_eco2_try`.
 - Skew across the hierarchy (101.5 ps at SS) and flat setup (-1.7 ps at SS) on `top_route_8`.
+- Skew across the hierarchy on `top_route_10` before its ECO: 108.5 ps at SS and 119.5 ps at FF, with `u_pipe7`'s flops about 25 ps later than the other pipes' after detailed route (`make flat-timing skew` on the detailed route's extraction).
 - The top's sign-off record, and a sign-off of `top_route_10`.
 - The ECO's clock branch balance found no gain on `top_route_10` (spread 100.1 ps measured before the ECO, every choice predicted worse).
 - One pipe view serves eight pipes whose clock edges differ by up to 80 ps, and it carries no input transition limit.
