@@ -68,7 +68,7 @@ Open:
 
 ## Test command
 
-`bash .ci/run` is what CI calls. It runs `make ci`, which runs `scripts/ci.sh`: sign-off of function (lock, design, bench, coverage and mutants) at both levels, and beside it the pipe's flow through global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on the globally placed pipe, views of the placed pipe, the top through placement with its floorplan check against those views, and `signoff run --early` on the placed top. It prints `N passed, N failed` and fails if any step fails. At 06ef5b7 it gave `ci: 8 passed, 0 failed` from a clean clone with an empty HOME, and at 747bd61 it took about 15 minutes on this machine's 15 cores.
+`bash .ci/run` is what CI calls. It runs `make ci`, which runs `scripts/ci.sh`: sign-off of function (lock, design, bench, coverage and mutants) at both levels, and beside it the pipe's flow through global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on the globally placed pipe, views of the placed pipe, the top through placement with its floorplan check against those views, and `signoff run --early` on the placed top. It prints `N passed, N failed` and fails if any step fails. At daca365 it gave `ci: 8 passed, 0 failed` from a clean clone with an empty HOME (44 minutes, sharing the machine with a place-and-route run; about 15 minutes alone at 747bd61).
 
 ## Tools
 
