@@ -61,7 +61,7 @@ Open:
 - The top's sign-off record, and a sign-off of `top_route_10`.
 - The ECO's clock branch balance found no gain on `top_route_10` (spread 100.1 ps measured before the ECO, every choice predicted worse).
 - One pipe view serves eight pipes whose clock edges differ by up to 80 ps, and it carries no input transition limit.
-- The ECO's detailed route stops with DRT-1231 on D or scan pins of flops whose nets the repair changed, and each retry starts from the stopped attempt's partial routes (`top_route_10`: 136 nets to route, 3,538 markers after the third attempt's first round).
+- The ECO's detailed route stops with DRT-1231 on D or scan pins of flops whose nets the repair changed, and each retry starts from the stopped attempt's partial routes (`top_route_10`: 136 nets to route, 3,538 markers after the third attempt's first round). The flow now routes the whole block again after the first stop, which in a scratch ECO on `top_route_10` ended with no marker and no pipe input over 320 ps (worst 302.5 ps), but this is not incremental and has not been through a full run.
 - In `top_route_10` a few climbs to the north pipes near the die's west edge still ran on M3 in the outermost gcell column, which the global router's region adjustment did not reach.
 - `make signoff` has not been run end to end (`top_route_10` started as one and was restarted at the top's global route with a fix), and no complete hand-off set has been collected.
 - BIST through the TAP passes on the top's netlists up to detailed route (`top_route_10`), not yet on a final netlist.
