@@ -11,7 +11,7 @@ set pin_layer M5
 
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_layer M4
+set min_clock_layer M6
 
 # PLACEMENT
 set place_density 0.65
@@ -20,15 +20,24 @@ set pipe_chains 4
 # Buffer of its own for each north-pipe input, at the top of
 # the strip (top_place.tcl). Its load is one pin behind about 130 um of wire.
 set north_input_buffer BUFx4f_ASAP7_75t_L
+# Slew repaired at placement to this percentage under the limit, above the
+# global route's and the ECO's margins, so that the ECO repairs only what
+# routing broke
+set place_slew_margin 40
+# Distributor nets with at least broadcast_loads loads are split into groups
+# of at most broadcast_group, each behind a broadcast_buffer.
+set broadcast_loads 24
+set broadcast_group 8
+set broadcast_buffer BUFx4f_ASAP7_75t_L
 
 # CLOCK TREE
-# The platform's clock wire estimate (51 ohm/um) is nearly three times M5's,
-# so the tree is sized against M5, where its trunks are routed.
-set cts_wire_layer M5
+# The platform's clock wire estimate (51 ohm/um) is over four times M6's,
+# so the tree is sized against M6, where its trunks are routed
+# (min_clock_layer).
+set cts_wire_layer M6
 set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set pipe_branch_buffer BUFx16f_ASAP7_75t_L
-set pipe_leaf_buffer BUFx24_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_limit 40
 
@@ -54,22 +63,36 @@ set clone_master ICGx4_ASAP7_75t_R
 # the leaves on M2 and M4 along the band, and a north pipe's leaf climbs on
 # M7, 2.6 times less resistive than the platform's signal wire. The tree is
 # balanced against these layers, each direction taking the mean of its own.
-set balance_clock_layers {M4 M5}
+set balance_clock_layers {M6 M7}
 set balance_leaf_layers {M2 M4 M7}
 # Clock pin slew at SS above which a leaf is split (ps)
 set leaf_slew_limit 40
 
-# Delay taken for one BUFx4 in each round of balancing the register tree,
-# at SS. A branch is delayed by a whole buffer when it lacks that much.
-set balance_steps {55.0 55.0 55.0 45.0}
+# Delay taken for one delay buffer in each round of balancing the register
+# tree at SS, and its cell. A branch is delayed by a whole buffer when it
+# lacks that much.
+set balance_steps {{55.0 BUFx4_ASAP7_75t_L} {55.0 BUFx4_ASAP7_75t_L} {55.0 BUFx4_ASAP7_75t_L}
+    {45.0 BUFx4_ASAP7_75t_L} {25.0 BUFx2_ASAP7_75t_L} {25.0 BUFx2_ASAP7_75t_L}}
 set balance_tolerance 0.0
+# Leaves are then trimmed by size to within trim_window (ps at SS) of one
+# target.
+set trim_window 10
+# Sizes for the pipes' leaves. A size is taken only if it drives its pipe's
+# clk pin at SS no slower than the pipe view's clock transition (ps), or no
+# slower than the default leaf.
+set pipe_leaf_buffer BUFx16f_ASAP7_75t_L
+set pipe_leaf_masters {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set pipe_clock_slew 52
 # Largest spread (x plus y, um) and count of registers behind one delay chain
 set balance_group_span 20
 set balance_group_size 8
 
 # Hold at the pipes' pins comes from their views, which flat timing reads a
-# few ps worse, so the top repairs hold to 10 ps.
-set hold_margin 10
+# few ps worse. The tree and global route repair hold to 12 ps, above the
+# ECO's 8 ps, so that the ECO mends only what routing moved (28 endpoints in
+# top_route_10 at 10 ps).
+set hold_margin 12
 # The clock gates' enables lost about 25 ps between the tree and sign-off,
 # since the gate's clock arrives a subtree earlier than its registers'. In
 # top_route_7 a clone's enable still lost 13.6 ps from global route (+16.5)
@@ -97,6 +120,8 @@ set eco_setup_margin 15
 set eco_hold_margin 8
 # Slew repaired to this percentage under the limit
 set eco_slew_margin 20
+# Least gain (ps) for which the ECO resizes a pipe's clock leaf
+set pipe_leaf_gain 3.0
 # The SDC's transition limit, which the pipes' inputs take from the design
 set pipe_input_slew 320
 

@@ -213,3 +213,81 @@ proc mean_offset {corner_measure} {
     return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
 }
 
+
+# PIPE LEAF SIZES
+# Each pipe's leaf takes the size from pipe_leaf_masters that brings its
+# flops closest to the middle of the top registers' arrivals at both corners,
+# among the sizes whose edge at the clk pin is within the limit. The sizes
+# are timed on the parasitics in hand, so the ECO repeats the choice on
+# extracted wires, where a pipe is changed only when it gains at least
+# min_gain.
+proc balance_pipe_leaves {pipe_names estimate {min_gain 0.0}} {
+    global block pipe_leaf_masters pipe_clock_slew pipe_leaf_buffer
+    set table [dict create]
+    set slews [dict create]
+    set original [dict create]
+    foreach name $pipe_names {
+        set leaf [$block findInst u_clk_pipe_leaf[string range $name 6 end]]
+        dict set original $name [[$leaf getMaster] getName]
+    }
+    foreach master $pipe_leaf_masters {
+        foreach name $pipe_names {
+            [$block findInst u_clk_pipe_leaf[string range $name 6 end]] swapMaster [[ord::get_db] findMaster $master]
+        }
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
+        set measure [clock_spread $pipe_names]
+        foreach name $pipe_names {
+            set error 0.0
+            foreach corner {SS FF} {
+                set corner_measure [dict get $measure $corner]
+                set centre [expr {([dict get $corner_measure high] + [dict get $corner_measure low]) / 2}]
+                set offset [lindex [dict get $corner_measure offsets] [lsearch $pipe_names $name]]
+                set error [expr {max($error, abs($offset - $centre))}]
+            }
+            dict set table $name $master $error
+            dict set slews $name $master [get_property [get_pins $name/clk] slew_max]
+        }
+    }
+    set changed {}
+    foreach name $pipe_names {
+        set limit [expr {max($pipe_clock_slew, [dict get $slews $name $pipe_leaf_buffer])}]
+        dict for {master slew} [dict get $slews $name] {
+            if {$slew > $limit && $master ne [dict get $original $name]} {
+                dict unset table $name $master
+            }
+        }
+        set best [dict get $original $name]
+        set error [dict get $table $name $best]
+        set kept $error
+        dict for {master candidate} [dict get $table $name] {
+            if {$candidate < $error} {
+                set error $candidate
+                set best $master
+            }
+        }
+        if {$kept - $error < $min_gain} {
+            set best [dict get $original $name]
+            set error $kept
+        }
+        [$block findInst u_clk_pipe_leaf[string range $name 6 end]] swapMaster [[ord::get_db] findMaster $best]
+        if {$best ne [dict get $original $name]} {
+            lappend changed $name
+        }
+        puts [format "top_clock: %s leaf %s, %.1f ps from the top registers' middle (%.1f with %s)" \
+            $name $best $error $kept [dict get $original $name]]
+    }
+    return $changed
+}
+
+# Each pipe's clk pin arrival at SS and FF, for comparing stages
+proc write_pipe_clock {file_name pipe_names} {
+    set handle [open $file_name w]
+    foreach corner {SS FF} {
+        foreach name $pipe_names {
+            puts $handle [format "%s %s %.1f" $corner $name [pin_arrival $name/clk $corner]]
+        }
+    }
+    close $handle
+}

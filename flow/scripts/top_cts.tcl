@@ -243,9 +243,10 @@ puts "top_cts: $leaf_buffers leaf buffers added"
 # each early subtree, as high in the tree as its latest register allows, and
 # ahead of early registers that share a net with later ones, so that every
 # register comes within one buffer delay of the latest. The arrival is the
-# late one at SS, and the tck tree is left alone. A buffer adds 30 to 55 ps
+# late one at SS, and the tck tree is left alone. A BUFx4 adds 30 to 55 ps
 # with its wire, so the first rounds count 55 ps a buffer and never
-# overshoot, and the last ones close the rest.
+# overshoot. A last round of BUFx2, about 25 ps each, leaves every register
+# within about 25 ps of the latest for the trim below.
 # Clock pins from west to east, in groups of at most size pins that span at
 # most span um (x plus y)
 proc nearby_groups {pins span size} {
@@ -277,7 +278,9 @@ proc balance_registers {steps tolerance} {
     global block clock_root delay_buffer balance_group_span balance_group_size
     set added 0
     set round 0
-    foreach step $steps {
+    set kept_buffer $delay_buffer
+    foreach round_entry $steps {
+        lassign $round_entry step delay_buffer
         incr round
         estimate_parasitics -placement
         sta::worst_slack_cmd max
@@ -360,26 +363,193 @@ proc balance_registers {steps tolerance} {
             }
         }
         incr added $inserted
-        puts "top_cts: register tree round $round, $inserted delay buffers"
-        if {!$inserted} break
+        puts "top_cts: register tree round $round, $inserted delay buffers of $delay_buffer"
         detailed_placement
     }
+    set delay_buffer $kept_buffer
     return $added
 }
 set ::balance_count 0
 set balance_buffers [balance_registers $balance_steps $balance_tolerance]
 puts "top_cts: $balance_buffers delay buffers in the register tree"
 
+# REGISTER TREE TRIM
+# Whole delay buffers leave each register within one buffer delay (30 to
+# 55 ps) of the latest. The trim then sets the driver of every pure leaf
+# (a net that drives register clock pins only) to the size that brings its
+# registers closest to one common target: a weaker buffer or gate is later.
+# Each size is timed once on every leaf together, and a size whose clock pin
+# slew at SS is over leaf_slew_limit is never taken.
+proc size_family {master} {
+    if {![regexp {^(BUF|ICG)x[0-9]+f?(_ASAP7_75t_[A-Z]+)$} $master -> kind suffix]} {
+        return {}
+    }
+    set sizes [expr {$kind eq "BUF" ? $::trim_buffer_sizes : $::trim_gate_sizes}]
+    return [lmap size $sizes {
+        set name $kind$size$suffix
+        expr {[[ord::get_db] findMaster $name] eq "NULL" ? [continue] : $name}
+    }]
+}
+
+proc trim_leaves {} {
+    global block
+    lassign [register_tree] parent sinks
+    set leaves {}
+    dict for {name pins} $sinks {
+        set net [$block findNet $name]
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads != [llength $pins]} continue
+        set inst [$driver getInst]
+        set family [size_family [[$inst getMaster] getName]]
+        if {![llength $family]} continue
+        lappend leaves [list $inst $pins $family [[$inst getMaster] getName]]
+    }
+    return $leaves
+}
+
+proc leaf_timing {pins} {
+    set sum 0.0
+    set slew 0.0
+    foreach iterm $pins {
+        set sum [expr {$sum + [late_arrival $iterm]}]
+        set pin [get_pins [[$iterm getInst] getName]/CLK]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return [list [expr {$sum / [llength $pins]}] $slew]
+}
+
+proc trim_registers {window} {
+    global leaf_slew_limit
+    set leaves [trim_leaves]
+    set rounds [tcl::mathfunc::max {*}[lmap leaf $leaves { llength [lindex $leaf 2] }]]
+    set table [dict create]
+    for {set round 0} {$round < $rounds} {incr round} {
+        foreach leaf $leaves {
+            lassign $leaf inst pins family
+            $inst swapMaster [[ord::get_db] findMaster [lindex $family [expr {min($round, [llength $family] - 1)}]]]
+        }
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        foreach leaf $leaves {
+            lassign $leaf inst pins family original
+            if {$round >= [llength $family]} continue
+            lassign [leaf_timing $pins] arrival slew
+            if {$slew <= $leaf_slew_limit || [lindex $family $round] eq $original} {
+                dict set table [$inst getName] [lindex $family $round] $arrival
+            }
+        }
+    }
+
+    # Each size's delay against the original size, from the rounds above
+    set delta [dict create]
+    set windows {}
+    foreach leaf $leaves {
+        lassign $leaf inst pins family original
+        set name [$inst getName]
+        set base [dict get $table $name $original]
+        dict for {master arrival} [dict get $table $name] {
+            dict set delta $name $master [expr {$arrival - $base}]
+        }
+        set values [dict values [dict get $delta $name]]
+        lappend windows [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        $inst swapMaster [[ord::get_db] findMaster $original]
+    }
+    set windows [lsort -real $windows]
+    puts [format "top_cts: trim windows %.1f ps (median), %.1f to %.1f ps" \
+        [lindex $windows [expr {[llength $windows] / 2}]] [lindex $windows 0] [lindex $windows end]]
+
+    # The target that leaves the fewest leaves outside the window, then the
+    # smallest worst error, from the arrivals with every leaf at its original
+    # size. Two rounds then correct each leaf on its measured arrival.
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set now [dict create]
+    foreach leaf $leaves {
+        lassign $leaf inst pins
+        dict set now [$inst getName] [lindex [leaf_timing $pins] 0]
+    }
+    set all [dict values $now]
+    set best_target 0.0
+    set best_cost {Inf Inf}
+    for {set target [tcl::mathfunc::min {*}$all]} {$target <= [tcl::mathfunc::max {*}$all]} {set target [expr {$target + 0.5}]} {
+        set outside 0
+        set worst 0.0
+        dict for {name arrival} $now {
+            set error [tcl::mathfunc::min {*}[lmap shift [dict values [dict get $delta $name]] {
+                expr {abs($arrival + $shift - $target)}
+            }]]
+            if {$error > $window} { incr outside }
+            set worst [expr {max($worst, $error)}]
+        }
+        if {$outside < [lindex $best_cost 0] || ($outside == [lindex $best_cost 0] && $worst < [lindex $best_cost 1])} {
+            set best_cost [list $outside $worst]
+            set best_target $target
+        }
+    }
+    puts [format "top_cts: trim target %.1f ps at SS, %d leaves outside +-%.0f ps, worst %.1f ps predicted" \
+        $best_target {*}[lrange $best_cost 0 0] $window [lindex $best_cost 1]]
+
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set moved 0
+        foreach leaf $leaves {
+            lassign $leaf inst
+            set name [$inst getName]
+            set current [[$inst getMaster] getName]
+            set arrival [expr {[dict get $now $name] - [dict get $delta $name $current]}]
+            set best $current
+            set error Inf
+            dict for {master shift} [dict get $delta $name] {
+                if {abs($arrival + $shift - $best_target) < $error - 0.5} {
+                    set error [expr {abs($arrival + $shift - $best_target)}]
+                    set best $master
+                }
+            }
+            if {$best ne $current} {
+                $inst swapMaster [[ord::get_db] findMaster $best]
+                incr moved
+            }
+        }
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set outside 0
+        foreach leaf $leaves {
+            lassign $leaf inst pins
+            set arrival [lindex [leaf_timing $pins] 0]
+            dict set now [$inst getName] $arrival
+            if {abs($arrival - $best_target) > $window} { incr outside }
+        }
+        puts "top_cts: trim pass [expr {$pass + 1}], $moved leaves resized, $outside outside the window"
+        if {!$moved} break
+    }
+    return $best_target
+}
+set trim_buffer_sizes {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
+set trim_gate_sizes {x1 x2 x3 x4 x5}
+set trim_target [trim_registers $trim_window]
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+lassign [register_tree] parent sinks
+set register_arrivals [concat {*}[lmap {name pins} $sinks { lmap iterm $pins { late_arrival $iterm } }]]
+puts [format "top_cts: register arrivals %.1f to %.1f ps at SS after the trim" \
+    [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
+
 # PIPE BRANCH
-# From a root buffer beside the clk pin, one buffer between each pair of
-# pipe columns drives a leaf buffer for each pipe, placed on the band's top
-# row under the pipe's clk pin. The north pipe's leaf climbs to M7 over the
-# south pipe, as the north row's signals do. A chain of delay buffers ahead
-# of the branch, or ahead of the register tree, then sets the balance.
-# The root's run to the west crosses the band's most congested part, where
-# the global router took M2 to M4 for it, and it came out 34 ps slower than
-# the east side. A repeater halfway along each side halves the wire delay
-# that the router's choice of layer can move.
+# Every pipe's clk pin is four buffers from the branch root: the root at the
+# middle of the four columns, one buffer midway between each pair of columns,
+# one under each column's pins and a leaf for each pipe, so each level drives
+# two equal wires. The north leaf climbs about 116 um to its pin on M7 over
+# the south pipe, which the placement estimate puts 20 to 25 ps behind a
+# south leaf of the same size. Each pipe's leaf is sized to close that gap
+# (balance_pipe_leaves), here, at global route and in the ECO. The global
+# router takes the leaves, which end on a register clock pin, for signal
+# nets, and keeps every other clock net on M6 and M7 (min_clock_layer).
+# Every branch net takes a rule of double width and spacing.
 set rows [lmap row [$block getRows] { um [[$row getBBox] yMax] }]
 set band_top [expr {[tcl::mathfunc::max {*}$rows] - 0.27}]
 foreach blockage [$block getBlockages] {
@@ -390,57 +560,43 @@ foreach blockage [$block getBlockages] {
 lassign [centre [[lindex [$clock_port getBPins] 0] getBBox]] port_x port_y
 set root_y [expr {$band_top - 2.7}]
 
-set branch_root [add_net clk_pipe_root]
-add_buffer u_clk_pipe_root $pipe_branch_buffer $clock_root $branch_root $port_x $root_y
 set pin_x {}
 foreach entry $pipes {
     lassign $entry name inst
     lassign [centre [[$inst findITerm clk] getBBox]] x y
     dict set pin_x $name $x
 }
-foreach side {west east} numbers {{0 1 2 3} {4 5 6 7}} {
-    set xs [lmap number $numbers { dict get $pin_x u_pipe$number }]
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set repeated [add_net clk_pipe_${side}_repeat]
-    add_buffer u_clk_pipe_${side}_repeat $pipe_branch_buffer $branch_root $repeated [expr {($port_x + $x) / 2}] $root_y
-    set mid [add_net clk_pipe_$side]
-    add_buffer u_clk_pipe_$side $pipe_branch_buffer $repeated $mid $x $root_y
-    foreach number $numbers {
-        set leaf [add_net clk_pipe$number]
-        set inst [$block findInst u_pipe$number]
-        add_buffer u_clk_pipe_leaf$number $pipe_leaf_buffer $mid $leaf [dict get $pin_x u_pipe$number] \
-            [expr {$band_top - ($number % 2 ? 0.0 : 0.54)}]
-        [$inst findITerm clk] connect $leaf
-    }
-}
+set column_x [lmap column {0 1 2 3} { dict get $pin_x u_pipe[expr {2 * $column}] }]
+set root_x [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}]
 
-# The north pipes' leaves climb to M7 over the south pipes and reach their
-# pins about 30 ps later, so each early leaf gets the nearest whole number of
-# delay buffers ahead of it.
-proc balance_pipes {step tolerance} {
-    global block pipes delay_buffer
-    detailed_placement
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set arrivals {}
-    foreach entry $pipes {
-        lappend arrivals [late_arrival [[lindex $entry 1] findITerm clk]]
+set branch_root [add_net clk_pipe_root]
+add_buffer u_clk_pipe_root $pipe_branch_buffer $clock_root $branch_root $root_x $root_y
+set branch_nets [list $branch_root]
+foreach side {west east} columns {{0 1} {2 3}} {
+    set x [expr {([lindex $column_x [lindex $columns 0]] + [lindex $column_x [lindex $columns 1]]) / 2}]
+    set side_net [add_net clk_pipe_$side]
+    add_buffer u_clk_pipe_$side $pipe_branch_buffer $branch_root $side_net $x $root_y
+    lappend branch_nets $side_net
+    foreach column $columns {
+        set column_net [add_net clk_pipe_column$column]
+        set x [lindex $column_x $column]
+        add_buffer u_clk_pipe_column$column $pipe_branch_buffer $side_net $column_net $x $root_y
+        lappend branch_nets $column_net
+        foreach number [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
+            set leaf [add_net clk_pipe$number]
+            add_buffer u_clk_pipe_leaf$number $pipe_leaf_buffer $column_net $leaf \
+                [expr {$x + ($number % 2 ? 0.54 : -1.62)}] $band_top
+            [[$block findInst u_pipe$number] findITerm clk] connect $leaf
+            lappend branch_nets $leaf
+        }
     }
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    set added 0
-    foreach entry $pipes arrival $arrivals {
-        set count [expr {int(($latest - $arrival + $tolerance) / $step)}]
-        puts [format "top_cts: %s clk pin %.1f ps at SS, %d delay buffers" [lindex $entry 0] $arrival $count]
-        if {$count < 1} continue
-        set leaf [$block findInst u_clk_pipe_leaf[string range [lindex $entry 0] 6 end]]
-        lassign [centre [$leaf getBBox]] x y
-        delay_loads [[$leaf findITerm A] getNet] [list [$leaf findITerm A]] $count $x $y
-        incr added $count
-    }
-    return $added
 }
-set pipe_balance_buffers [balance_pipes [lindex $balance_steps end] [expr {[lindex $balance_steps end] / 2}]]
-puts "top_cts: $pipe_balance_buffers delay buffers ahead of the pipes' leaves"
+puts [format "top_cts: pipe branch root at x %.1f um, column buffers at %s um" \
+    $root_x [join [lmap x $column_x {format %.1f $x}] ", "]]
+create_ndr -name clock_branch -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net $branch_nets {
+    assign_ndr -ndr clock_branch -net [$net getName]
+}
 
 # Every delay buffer sits beside the clk pin, where the register tree's root
 # is, so both branches leave the pin together.
@@ -484,6 +640,8 @@ proc measure {} {
     return [clock_spread [lmap entry $pipes {lindex $entry 0}]]
 }
 
+# Whole delay buffers ahead of the pipes or the registers set the pipes'
+# mean against the top's registers, with every leaf at pipe_leaf_buffer.
 # With no delay buffers the spread is measured once, then with a trial chain
 # on the early side, and the count is chosen from the pipes' slope at both
 # corners so that the larger of the two spreads is least. A view without a
@@ -516,6 +674,38 @@ if {!$ideal_view} {
     measure
 }
 puts "top_cts: $best_count delay buffers ahead of the $target"
+
+# PIPE LEAF BALANCE
+if {!$ideal_view} {
+    balance_pipe_leaves [lmap entry $pipes {lindex $entry 0}] 1
+    detailed_placement
+    measure
+}
+
+# CLOCK TRUNKS
+# Every other clock net that drives buffers or gates only, the register
+# tree's trunks among them, takes the same rule, so that it keeps to M6 and
+# M7 through routing as the balance assumed. In top_route_10 the west part
+# of the register tree's trunk ran on M2 to M4 in the band's busiest part,
+# and its registers came out up to 45 ps later than at the tree stage.
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^(BUF|ICG|HB)} [$master getName]]} {
+            set trunk 0
+            break
+        }
+    }
+    if {$trunk} {
+        assign_ndr -ndr clock_branch -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "top_cts: $trunk_nets clock trunk nets take the rule clock_branch"
 
 source [file dirname [info script]]/top_scan_order.tcl
 

@@ -57,17 +57,11 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# PIPE BRANCH BALANCE
-# The pipes' clock branch is balanced at the tree stage on placement
-# estimates, and routing moves it: in top_route_8 the west pipes' clk pins
-# were 35 to 45 ps later than the east ones, which put the unit's clock
-# spread over 100 ps at SS. One buffer ahead of a group of branches moves
-# that group later. Each choice's spread is predicted from this extraction
-# with the delay of the pipe branch's root buffer, and the best is kept if it
-# gains at least branch_gain and the measure after the edit agrees. Arrivals
-# are derated late, as clock_spread takes them. The changed nets are then
-# estimated from placement, which read the pipes up to 4 ps early on
-# top_route_8's cleaned database.
+# PIPE LEAF BALANCE
+# The pipes' branch runs on M6 and M7 under a rule of its own, so its delay
+# should move little from the global route to this extraction. Each pipe's
+# clk pin is compared with the global route's figure, and a leaf is resized
+# on the extracted wires only where that gains at least pipe_leaf_gain.
 source [file dirname [info script]]/top_clock.tcl
 set dbu [$block getDbUnitsPerMicron]
 set clock_root [[$block findBTerm clk] getNet]
@@ -75,94 +69,20 @@ set pipe_names {}
 foreach number {0 1 2 3 4 5 6 7} {
     lappend pipe_names u_pipe$number
 }
-
-proc branch_spread {measure shifts} {
-    set offsets [lmap offset [dict get $measure offsets] shift $shifts {expr {$offset + $shift}}]
-    set half [dict get $measure half]
-    set high [expr {max([dict get $measure high], [tcl::mathfunc::max {*}$offsets] + $half)}]
-    set low [expr {min([dict get $measure low], [tcl::mathfunc::min {*}$offsets] - $half)}]
-    return [expr {$high - $low}]
-}
-proc worst_spread {measure} {
-    return [tcl::mathfunc::max {*}[lmap corner {SS FF} {branch_spread [dict get $measure $corner] {0 0 0 0 0 0 0 0}}]]
-}
-
-# The loads that each group's buffer takes: the register trees hang on clk
-# beside the branch root, and each side of the branch on the root's net.
-proc group_loads {group} {
-    global block clock_root
-    if {$group eq "registers"} {
-        set loads {}
-        foreach iterm [$clock_root getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "u_clk_pipe_root"} {
-                lappend loads $iterm
-            }
-        }
-        return $loads
+write_pipe_clock $reports/${stage}_pipe_clock.txt $pipe_names
+set global_file $reports/route_global_pipe_clock.txt
+if {[file exists $global_file]} {
+    set handle [open $global_file]
+    foreach line [split [string trim [read $handle]] \n] {
+        lassign $line corner name arrival
+        puts [format "top_$stage: %s %s clk pin %.1f ps, %+.1f ps since the global route" $corner $name \
+            [pin_arrival $name/clk $corner] [expr {[pin_arrival $name/clk $corner] - $arrival}]]
     }
-    return [list [[$block findInst u_clk_pipe_${group}_repeat] findITerm A]]
+    close $handle
 }
-proc delay_group {group} {
-    global block pipe_branch_buffer stage
-    set loads [group_loads $group]
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-        lassign [centre [[$iterm getInst] getBBox]] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set pins [get_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-    insert_buffer -buffer_cell $pipe_branch_buffer -load_pins $pins -location [list $x $y] \
-        -buffer_name u_clk_branch_${group}_$stage -net_name clk_branch_${group}_$stage
-    return [[net_driver [[lindex $loads 0] getNet]] getInst]
-}
-set branch_gain 5.0
-set measure [clock_spread $pipe_names]
-set spread_before [worst_spread $measure]
-foreach corner {SS FF} {
-    set root_delay($corner) [expr {[pin_arrival u_clk_pipe_root/Y $corner] - [pin_arrival u_clk_pipe_root/A $corner]}]
-}
-# Shifts of the west pipes (0 to 3) and the east ones against the top's
-# registers for each choice, in units of the buffer's delay
-set choices {
-    west {1 0} east {0 1} {registers east} {-1 0} {registers west} {0 -1}
-}
-set best_groups {}
-set best_spread $spread_before
-foreach {groups steps} $choices {
-    lassign $steps west east
-    set predicted 0.0
-    foreach corner {SS FF} {
-        set shifts [lmap number {0 1 2 3 4 5 6 7} {
-            expr {($number < 4 ? $west : $east) * 1.05 * $root_delay($corner)}
-        }]
-        set predicted [expr {max($predicted, [branch_spread [dict get $measure $corner] $shifts])}]
-    }
-    puts [format "top_eco: a buffer ahead of %s, spread %.1f ps predicted (%.1f now)" $groups $predicted $spread_before]
-    if {$predicted < $best_spread - $branch_gain} {
-        set best_spread $predicted
-        set best_groups $groups
-    }
-}
-if {[llength $best_groups]} {
-    set branch_buffers [lmap group $best_groups {delay_group $group}]
-    set spread_after [worst_spread [clock_spread $pipe_names]]
-    puts [format "top_eco: buffers ahead of %s, spread %.1f ps measured (%.1f before)" $best_groups $spread_after $spread_before]
-    if {$spread_after > $spread_before - $branch_gain} {
-        foreach inst $branch_buffers {
-            drop_buffer $inst
-        }
-        # The buffers' nets were estimated from placement once changed, so
-        # the extraction is read again.
-        foreach corner $lib_corners {
-            read_spef -corner $corner $::env(TOP_SPEF)
-        }
-        puts "top_eco: branch buffers taken out again"
-    }
-}
+set resized_leaves [balance_pipe_leaves $pipe_names 0 $pipe_leaf_gain]
+puts "top_$stage: [llength $resized_leaves] pipe leaves resized ($resized_leaves)"
+clock_spread $pipe_names
 
 # REPAIR
 # Routed nets that detour run slower than their estimates, so slew is

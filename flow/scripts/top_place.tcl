@@ -74,6 +74,42 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 source [file dirname [info script]]/top_scan_stitch.tcl
 
+# DISTRIBUTOR BROADCAST NETS
+# Each of the distributor's write data and address bits drives the same bit
+# of all 32 entries. Left to the ECO, the slew repair rebuilt these nets on
+# the routed database, and the route then stopped on their loads' D pins
+# (top_route_10). Each gets a tree here instead: its loads in groups of at
+# most broadcast_group by place, each group behind a buffer of its own.
+set broadcast_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match u_distributor.* [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] < $broadcast_loads} continue
+    set located [lsort -real -index 0 [lmap iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}] $iterm
+    }]]
+    set count [expr {int(ceil([llength $located] / double($broadcast_group)))}]
+    set size [expr {int(ceil([llength $located] / double($count)))}]
+    for {set first 0; set part 0} {$first < [llength $located]} {incr first $size; incr part} {
+        set group [lrange $located $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+        set pins [lmap member $group {
+            set iterm [lindex $member 2]
+            sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        insert_buffer -buffer_cell $broadcast_buffer -load_pins $pins -location [list $x $y] \
+            -buffer_name broadcast_[incr broadcast_nets] -net_name broadcast_$broadcast_nets
+    }
+}
+puts "top_place: $broadcast_nets broadcast buffers in the distributor"
+
 # NORTH PIPE INPUTS
 # A north pipe's pins face the row channel, about 110 um above the strip, and
 # no row stands between the pipes. Reached through a shared tree, the command
@@ -110,7 +146,7 @@ puts "top_place: $north_buffers north-pipe inputs buffered at the top of the str
 # PORT BUFFERS AND REPAIR
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $place_slew_margin
 repair_timing -setup
 
 # DETAILED PLACEMENT
@@ -119,7 +155,7 @@ legalize
 # Cells moved back into the band lengthen a few nets, so the legal placement
 # gets one more round of repair.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $place_slew_margin
 legalize
 check_placement -verbose
 global_connect

@@ -36,9 +36,10 @@ if {$step eq "global"} {
     # Each pipe's flops against the top's registers' mean, on routed wires.
     # Delay buffers added here and routed again moved the west pipes' branch
     # by up to 120 ps at FF, and repair_design then stopped with EST-0104, so
-    # this stage only reports the balance that the tree stage set.
+    # only the leaves' sizes change here, further down.
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set clock_root [[$block findBTerm clk] getNet]
     source [file dirname [info script]]/top_clock.tcl
     set balance [open $reports/route_global_balance.txt w]
     foreach corner {SS FF} {
@@ -58,6 +59,8 @@ if {$step eq "global"} {
     # neighbours slow the wires further.
     repair_design -slew_margin $groute_slew_margin
     global_route -start_incremental
+    set resized_leaves [balance_pipe_leaves [lmap number {0 1 2 3 4 5 6 7} {string cat u_pipe $number}] 0]
+    puts "top_route: [llength $resized_leaves] pipe leaves resized on the global routes ($resized_leaves)"
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/route_global_congestion_design.rpt
     estimate_parasitics -global_routing
@@ -88,6 +91,7 @@ if {$step eq "global"} {
 
     # REPORTS
     estimate_parasitics -global_routing
+    write_pipe_clock $reports/route_global_pipe_clock.txt [lmap number {0 1 2 3 4 5 6 7} {string cat u_pipe $number}]
     report_design_area
     report_worst_slack -max
     report_tns -max
