@@ -810,6 +810,48 @@ out bit by bit along the command bus. A group whose slowest clock pin is over
 gets another clone. ``tck`` has a small tree of its own from its pin at the west end
 and is not balanced against ``clk``.
 
+The pipes' branch is a fixed structure rather than a tree that the builder
+chooses. A root buffer at the middle of the four columns drives one buffer
+midway between each pair of columns, each of those drives a buffer under each
+of its two columns' ``clk`` pins, and each column buffer drives one leaf per
+pipe. Every pipe's pin is therefore four buffers from the branch root, and
+every level stands midway between the two buffers that it drives. The leaves
+stand on the strip's top row. A north leaf's wire climbs about 116 um on M7
+over the south pipe, which the placement estimate puts 20 to 25 ps behind a
+south leaf of the same size, and the leaves' sizes make up that difference.
+Each leaf takes the size that brings its pipe's flops closest to the middle
+of the top registers' arrivals at SS and FF. The size is chosen on the
+placement estimate at the tree stage, again on the global routes, and once
+more on the extracted wires in the ECO, where a leaf is changed only for a
+gain of 3 ps or more. Whole delay buffers ahead of the branch root or the
+register tree set the pipes' mean against the top's registers, and they are
+common to all eight pipes.
+
+The branch's nets take a rule of double width and spacing on M4 to M7. The
+global router keeps every clock net that drives no register (the branch and
+the register tree's trunks) on M6 and M7. The leaves, which end on register
+clock pins (the pipes' ``clk`` pins among them), are routed as signals. With
+the rule on the register tree's 1,204 trunk nets as well, the global route
+needed more than 26 extra rounds against overflow, where 9 had served before. The register tree is balanced in
+whole delay buffers, BUFx4 first and then BUFx2 (about 25 ps each at SS), so
+that every register comes within about 25 ps of the latest, and then each
+pure leaf's driver is resized towards one common target. A size whose clock
+pin slew at SS is over 40 ps is never taken.
+
+.. list-table:: Skew budget across the hierarchy (limit 100 ps, aim 85 ps)
+   :header-rows: 1
+
+   * - Part
+     - Share
+   * - Spread of the top's own registers
+     - 30 ps
+   * - Spread of the eight pipes' ``clk`` pin arrivals
+     - 10 ps
+   * - Spread inside one pipe (pipe sign-off)
+     - 45 ps
+   * - Offset between the top's registers and a pipe's flops, each way
+     - within the above, as the ranges overlap
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -713,6 +713,42 @@ dict for {group entries} [lsort -stride 2 -dictionary $arrivals] {
     }
 }
 set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+
+# BUDGET
+# The spread in four parts: the top's own registers, the eight pipes' clk
+# pins (read at the first cell inside each pipe), the widest spread inside one
+# pipe, and the offset of each pipe's mean against the top registers' mean.
+proc group_range {entries} {
+    set times [lmap entry $entries {lindex $entry 0}]
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+lassign [group_range [dict get $arrivals top]] top_low top_high
+set pipe_pins {}
+set pipe_internal 0.0
+set offsets {}
+foreach pipe [lsort -dictionary [dict keys $arrivals u_pipe*]] {
+    set first {}
+    foreach pin [get_pins -quiet -of_objects [get_nets $pipe/clk] -filter "direction == input"] {
+        set vertex [lindex [$pin vertices] 0]
+        if {$vertex eq ""} continue
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        if {$path ne "NULL"} {
+            lappend first [sta::time_sta_ui [$path arrival]]
+        }
+    }
+    if {![llength $first]} {
+        error "flat_timing: no arrival at the first cell on $pipe/clk"
+    }
+    lappend pipe_pins [tcl::mathfunc::max {*}$first]
+    lassign [group_range [dict get $arrivals $pipe]] low high
+    set pipe_internal [expr {max($pipe_internal, $high - $low)}]
+    lappend offsets [expr {[dict get $means $pipe] - [dict get $means top]}]
+}
+set budget [format "top_spread %.1f pipe_pin_spread %.1f pipe_internal %.1f offset_min %.1f offset_max %.1f" \
+    [expr {$top_high - $top_low}] [expr {[tcl::mathfunc::max {*}$pipe_pins] - [tcl::mathfunc::min {*}$pipe_pins]}] \
+    $pipe_internal [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+puts $skew_report "\npipe clk pins [join [lmap time $pipe_pins {format %.1f $time}]] ps"
+puts $skew_report "budget $budget"
 puts $skew_report "\nearliest register [lindex $earliest 1] at [format %.1f [lindex $earliest 0]] ps"
 puts $skew_report "latest register [lindex $latest 1] at [format %.1f [lindex $latest 0]] ps"
 puts $skew_report "spread [format %.1f $spread] ps over [llength $register_times] registers (limit $skew_limit ps), SRAM clock pins not judged"
@@ -737,8 +773,9 @@ set group_means [join [lmap group [dict keys $means] {format "%s_mean %.1f" $gro
 set handle [open $summary_file w]
 puts $handle [format "timing %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f unconstrained %d unclocked %d pipe_exceptions %d parasitics %s %s" \
     $mode $corner $wns(setup) $tns(setup) $wns(hold) $tns(hold) [llength $unconstrained] [llength $unclocked] $copies $parasitics $timing_verdict]
-puts $handle [format "skew %s %s registers %d min %.1f max %.1f spread %.1f %s parasitics %s %s" \
-    $mode $corner [llength $register_times] [lindex $earliest 0] [lindex $latest 0] $spread $group_means $parasitics $skew_verdict]
+puts $handle [format "skew %s %s registers %d min %.1f max %.1f spread %.1f %s %s parasitics %s %s" \
+    $mode $corner [llength $register_times] [lindex $earliest 0] [lindex $latest 0] $spread $budget $group_means \
+    $parasitics $skew_verdict]
 close $handle
 set handle [open $summary_file]
 puts -nonewline [read $handle]

@@ -682,31 +682,6 @@ if {!$ideal_view} {
     measure
 }
 
-# CLOCK TRUNKS
-# Every other clock net that drives buffers or gates only, the register
-# tree's trunks among them, takes the same rule, so that it keeps to M6 and
-# M7 through routing as the balance assumed. In top_route_10 the west part
-# of the register tree's trunk ran on M2 to M4 in the band's busiest part,
-# and its registers came out up to 45 ps later than at the tree stage.
-set trunk_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
-    set trunk 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {![$master isBlock] && ![regexp {^(BUF|ICG|HB)} [$master getName]]} {
-            set trunk 0
-            break
-        }
-    }
-    if {$trunk} {
-        assign_ndr -ndr clock_branch -net [$net getName]
-        incr trunk_nets
-    }
-}
-puts "top_cts: $trunk_nets clock trunk nets take the rule clock_branch"
-
 source [file dirname [info script]]/top_scan_order.tcl
 
 # LOCKUP LATCHES

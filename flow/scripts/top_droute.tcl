@@ -8,18 +8,35 @@
 # loses its wires and the whole block is routed again from the kept guides,
 # as the detailed route stage did. A later stop only unroutes the named
 # pin's net, at most four times.
+proc count_markers {drc_file} {
+    if {![file exists $drc_file]} {
+        return 0
+    }
+    set handle [open $drc_file]
+    set count [regexp -all {violation type} [read $handle]]
+    close $handle
+    return $count
+}
+
 proc route_with_retry {stage drc_file arguments} {
     set block [ord::get_db_block]
+    set record [open [file rootname $drc_file]_attempts.txt w]
+    set whole_block 0
     for {set attempt 1} {1} {incr attempt} {
         # The error's own text is only its number, so the router's output
         # is kept to find the pin.
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc_file -verbose 1 {*}$arguments} message]
         set output [utl::teeStringEnd]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output]
+        puts $record [format "attempt %d whole_block %d %s markers %d %s" $attempt $whole_block \
+            [expr {$failed ? "stopped" : "finished"}] [count_markers $drc_file] \
+            [join [lmap {- owner pin} $pins {string cat $owner / $pin}]]]
+        flush $record
         if {!$failed} {
+            close $record
             return
         }
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output]
         if {$attempt > 5 || ![llength $pins]} {
             error "$stage: detailed route stopped: $message"
         }
@@ -27,6 +44,7 @@ proc route_with_retry {stage drc_file arguments} {
             puts "$stage: DRT-1231 on $owner/$pin in attempt $attempt"
         }
         if {$attempt == 1} {
+            set whole_block 1
             set cleared 0
             foreach net [$block getNets] {
                 if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
