@@ -9,37 +9,43 @@ figure here is an estimate. The run that gave each figure is named with it.
 Listed misses
 -------------
 
-* Setup at SS misses by 53.9 ps in func, capture and mbist on one endpoint in
-  ``top_route_8``, the path from ``u_pipe3/scan_out[3]`` to the port
-  ``scan_out[15]``, which has a 400 ps budget at speed. The ECO buffered that
-  net from its placement estimate, and its new buffer's input reads 381.4 ps
-  of slew once extracted. It passes in ``top_eco2_try``.
-* Signal slew is over 320 ps at 37 pins at SS, 6 at TT and 2 at FF in
-  ``top_route_8``, most of them inputs of buffers that the ECO added. A second
-  ECO pass on the extraction of the first would see these wires. In
-  ``top_route_8`` it was written and taken out again untried, for lack of time
-  in the run.
-* Electrical misses on 2 pipe inputs at SS (344.7 and 322.3 ps) in
-  ``top_eco2_try``, the run of that second ECO pass.
-* Skew across the hierarchy by ``make skew`` is 101.5 ps at SS (limit 100) and
-  95.4 ps at FF on ``top_route_8``, against 102.6 and 97.8 ps in
-  ``top_route_7``, and 84.8 ps in ``top_eco2_try``. The pipes' flops now lie
-  around the top's registers on average, but the routed west branch of the
-  pipes' clock arrives 35 to 45 ps after the east branch, which the tree
-  stage's placement estimate did not show (review items P6, P9 and P12).
-* Flat setup misses by 1.7 ps at SS in func on ``top_route_8``
-  (``cmd_data_q[254]`` into ``u_pipe7``, where the east pipes are early).
-* The top's sign-off record is open. The levels check of ``top_eco2_try``
-  failed because the pipe's sign-off had been written to another folder, and
-  ``top_route_9`` has no sign-off yet.
-* The pipe's views time their data inputs at a buffer's edge and carry no
-  transition limit of their own. One view serves all eight pipes, whose clock
-  edges differ by up to 80 ps (review item P12).
-* The ECO's detailed route stops with DRT-1231 on the same few scan pins in
-  every run since ``top_route_6``, and restarts from the stopped attempt's
-  partial routes. Taking the wires off the nets of cells beside a changed one
-  did not prevent it (``top_route_8``).
-* ``make signoff`` runs the whole chain but has not been run end to end.
+* The top has no SIGNOFF PASS and no sign-off record. Its last full
+  sign-off (``top_route_8``) missed setup by 53.9 ps at SS on the path from
+  ``u_pipe3/scan_out[3]`` to the port ``scan_out[15]`` and signal slew on 37
+  pins, and ``top_eco2_try`` missed electrical on 2 pipe inputs.
+* Skew across the hierarchy is 108.5 ps at SS and 119.5 ps at FF on the
+  detailed route's extraction of ``top_route_10`` (``make skew``). The top's
+  own registers spread over 100.1 ps there, against 56 ps on the tree
+  stage's estimate, mostly because the free register tree's west leaves came
+  out up to 45 ps later once routed. The eight pipes' clk pins spread over
+  22.5 ps and the widest pipe over 45.5 ps.
+* The ECO's detailed route stopped with DRT-1231 in ``top_route_10`` on D
+  pins of two distributor flops whose nets the ECO did not change. The
+  router stops when a route that starts from wires finds a net whose wire
+  ends on one of its pins exactly on a worker edge, while all of that pin's
+  access points lie across the edge: the worker takes the pin from the wire
+  end, demands an access point inside its own box, and stops instead of
+  skipping the pin. The router's own first route leaves such ends where it
+  cuts nets at worker edges over the long M2 pins of ``SDFHx1``
+  (``runs/eco_pin_access.rst``). The flow now takes the wires off every net
+  with a wire end on one of its cell pins at a gcell edge before each
+  incremental detailed route. On a replay of that ECO this routed two
+  rounds without a stop, but it has not been through a full ECO, and the
+  pipes' pins are not covered (``top_route_8`` once stopped on
+  ``u_pipe2/cmd_data[30]``, unexplained). The whole-block route after a
+  stop stays as a fallback.
+* The designed pipe clock branch (root, half, column and leaf buffers) has
+  not reached detailed route. Its first two runs, with every clock trunk kept
+  on M6 and M7 (``top_route_11`` with a wide rule on all 1,204 trunks,
+  ``top_route_12`` with it on the branch only), needed more than 26 extra
+  global-route rounds against overflow, where ``top_route_10`` needed 9, and
+  were stopped.
+* On the placement estimate the north pipes' clk pins are about 19 ps later
+  than the south ones at SS even with the weakest south leaf whose edge stays
+  within 52 ps (``top_route_12``). The estimate times the climb at the
+  single-width M7 resistance, and the branch's rule doubles the width, so
+  the routed gap is expected to be smaller, but it has not been measured.
+* ``make signoff`` has not run end to end.
 
 Known weaknesses
 ----------------
@@ -68,10 +74,11 @@ Placement and clocks:
 * The top's cell band under the primitive-stream pins stays 78 to 80% full
   after hold repair, mostly for the input ports, whose hold the OCV of the
   whole tree sets.
-* The routed delay of the pipes' clock branch is held by no constraint. It
-  moved by 30 to 60 ps between two routes of the same tree, and in
-  ``top_route_5`` the pipes' flops ran 55 to 82 ps ahead of the top's
-  registers at global route.
+* The routed delay of the pipes' clock branch was held by no constraint
+  before the designed branch. It moved by 30 to 60 ps between two routes of
+  the same tree, and by about 20 ps for ``u_pipe7`` from global to detailed
+  route in ``top_route_10``, where two of its nets took 27 um of M2 and a
+  detour on M2 and M3.
 * The pipe's views time their data inputs with a fast edge and carry no input
   transition limit. Their clock edge (52, 51 and 49 ps) is the mean of the
   eight pins' edges read on ``top_route_7`` and not read again on
@@ -92,6 +99,10 @@ Placement and clocks:
   M2 (spread 109.0 ps at SS on the global routes).
 
 ECO and routing:
+
+* The stage stamps name the pipe's views by absolute path, so a clone of the
+  repository at another path starts the top again from synthesis although
+  no content changed.
 
 * The ECO's rounds add router markers: 2,237 before and 2,626 after in
   ``top_route_5``, 54 before and 659 after in ``top_route_6``, 140 before and

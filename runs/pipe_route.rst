@@ -23,8 +23,10 @@ working tree after 49957e1, and a fourth after e05e513:
 .. image:: img/hsr_pipe_route.png
    :width: 400
 
-The picture is ``pipe_route_3`` after fill: cells and fill in grey, the M5
-wiring and straps in green and M6 in orange, macros in blue.
+The picture is the pipe's final database of ``top_route_10`` (the pipe of
+a4131bf, with ``pipe_route_6``'s figures), drawn by
+``flow/scripts/top_image.tcl`` without the power grid, fill and taps: the
+eight register file macros as outlines and the signal wires by layer.
 
 Macro clock pins
 ----------------

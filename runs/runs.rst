@@ -263,7 +263,7 @@ only data paths.
    * - `top_route_10 <top_route.rst>`_
      - a4131bf (pipe), bcdc24d (top), clean clone, 14 threads
      - hsr
-     - ECO route running when recorded
+     - ECO route stopped (DRT-1231, retries escalating); a scratch ECO with a whole-block route ended with 0 markers
      - +23.6 (before the ECO)
      - 0
      - -2.8 (before the ECO)

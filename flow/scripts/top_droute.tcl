@@ -1,13 +1,69 @@
 # Detailed route of a routed database's changes, shared by the ECO and the
-# cleanup stage. The router can stop with DRT-1231 on a pin of an unchanged
-# flop whose net the repair changed, although pin access found a point for
-# every pin (top_route_10: D pins of distributor flops on 33-pin nets). A
-# retry from the stopped attempt's partial routes escalated each time
-# (top_route_8: 10,331 markers; top_route_10: 3,538 after the third
-# attempt's first round). After the first stop every signal and clock net
-# loses its wires and the whole block is routed again from the kept guides,
-# as the detailed route stage did. A later stop only unroutes the named
-# pin's net, at most four times.
+# cleanup stage.
+
+# PIN ENDS AT WORKER EDGES
+# The router's workers are whole gcells, and the first round of a route that
+# starts from wires sets up every worker. A worker takes a pin of a routed
+# net wherever one of the net's wire ends lies on the pin, its own edges
+# included, and stops with DRT-1231 when none of the pin's access points lies
+# inside it. The detailed route cuts its nets at worker edges and can leave
+# such an end over a pin whose access points all lie across the edge
+# (top_route_10: net6799 at x = 123.690 um on g_entry[26].tile_q[2]/D, a net
+# that the ECO did not change). Each net with a wire end on one of its cell
+# pins at a gcell edge therefore loses its wire and is routed again from its
+# guide. The pipes' pins are left out, since their ends at gcell edges lie on
+# M5 tracks, where their access points are.
+proc edge_pin_ends {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    lassign [$grid getGridPatternX 0] x_origin x_count x_step
+    lassign [$grid getGridPatternY 0] y_origin y_count y_step
+    set decoder [odb::dbWireDecoder]
+    set ends {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        $decoder begin [$net getWire]
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode != $odb::dbWireDecoder_POINT_EXT} continue
+            lassign [$decoder getPoint_ext] x y extension
+            if {$extension != 0 || (($x - $x_origin) % $x_step && ($y - $y_origin) % $y_step)} continue
+            set layer [$decoder getLayer]
+            foreach iterm [$net getITerms] {
+                if {[[[$iterm getInst] getMaster] isBlock]} continue
+                foreach geometry [$iterm getGeometries] {
+                    lassign $geometry shape_layer rect
+                    if {$shape_layer eq $layer && $x >= [$rect xMin] && $x <= [$rect xMax]
+                            && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+                        lappend ends [list $net $iterm [$layer getName] $x $y]
+                    }
+                }
+            }
+        }
+    }
+    return $ends
+}
+
+proc unroute_edge_pin_ends {stage} {
+    set unrouted {}
+    foreach end [edge_pin_ends] {
+        set net [lindex $end 0]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend unrouted [$net getName]
+        }
+    }
+    puts "$stage: [llength $unrouted] nets end on a pin at a gcell edge and are routed again: [join $unrouted {, }]"
+}
+
+# RETRY
+# A stop that the guard above does not prevent is retried. A retry from the
+# stopped attempt's partial routes escalated each time (top_route_8: 10,331
+# markers; top_route_10: 3,538 after the third attempt's first round), so
+# after the first stop every signal and clock net loses its wires and the
+# whole block is routed again from the kept guides, as the detailed route
+# stage did. A later stop only unroutes the named pin's net, at most four
+# times. Each attempt, with its marker count and whether the whole block was
+# routed, is written beside the marker report.
 proc count_markers {drc_file} {
     if {![file exists $drc_file]} {
         return 0
@@ -20,6 +76,7 @@ proc count_markers {drc_file} {
 
 proc route_with_retry {stage drc_file arguments} {
     set block [ord::get_db_block]
+    unroute_edge_pin_ends $stage
     set record [open [file rootname $drc_file]_attempts.txt w]
     set whole_block 0
     for {set attempt 1} {1} {incr attempt} {

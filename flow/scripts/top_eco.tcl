@@ -164,11 +164,11 @@ if {[llength $wide_nets]} {
     puts "top_$stage: [llength $wide_nets] nets into the pipes widened"
 }
 
-# Only the nets whose pins changed or moved are routed again. Taking the
-# wires off the nets of the cells beside each changed one as well, against
-# DRT-1231, tripled the nets routed again in top_route_8 (2,149 against 678)
-# and did not prevent the stops, which came on the same scan pins as before;
-# route_with_retry handles a stop instead.
+# Only the nets whose pins changed or moved are routed again, with the few
+# nets that end on a pin at a gcell edge (route_with_retry). Taking the wires
+# off the nets of the cells beside each changed one as well tripled the nets
+# routed again in top_route_8 (2,149 against 678) and did not prevent the
+# DRT-1231 stops, which came from wire ends of untouched nets.
 puts "top_$stage: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 global_connect
