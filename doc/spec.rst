@@ -830,13 +830,12 @@ common to all eight pipes.
 The branch's nets take a rule of double width and spacing on M4 to M7. The
 global router keeps every clock net that drives no register (the branch and
 the register tree's trunks) on M6 and M7. The leaves, which end on register
-clock pins (the pipes' ``clk`` pins among them), are routed as signals. With
-the rule on the register tree's 1,204 trunk nets as well, the global route
-needed more than 26 extra rounds against overflow, where 9 had served before. The register tree is balanced in
-whole delay buffers, BUFx4 first and then BUFx2 (about 25 ps each at SS), so
-that every register comes within about 25 ps of the latest, and then each
-pure leaf's driver is resized towards one common target. A size whose clock
-pin slew at SS is over 40 ps is never taken.
+clock pins (the pipes' ``clk`` pins among them), are routed as signals.
+
+The register tree is balanced in whole BUFx4 delay buffers, so that every
+register comes within one buffer delay (30 to 55 ps at SS) of the latest,
+and then each pure leaf's driver is resized towards one common target. A
+size whose clock pin slew at SS is over 40 ps is never taken.
 
 .. list-table:: Skew budget across the hierarchy (limit 100 ps, aim 85 ps)
    :header-rows: 1

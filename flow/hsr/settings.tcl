@@ -27,7 +27,7 @@ set place_slew_margin 40
 # Distributor nets with at least broadcast_loads loads are split into groups
 # of at most broadcast_group, each behind a broadcast_buffer.
 set broadcast_loads 24
-set broadcast_group 8
+set broadcast_group 12
 set broadcast_buffer BUFx4f_ASAP7_75t_L
 
 # CLOCK TREE
@@ -70,9 +70,12 @@ set leaf_slew_limit 40
 
 # Delay taken for one delay buffer in each round of balancing the register
 # tree at SS, and its cell. A branch is delayed by a whole buffer when it
-# lacks that much.
+# lacks that much. Two more rounds of BUFx2 (about 25 ps each) took the
+# register arrivals from 53 to 39 ps on the estimate, but added 800 cells to
+# the strip, and with them the global route of top_route_12 and
+# top_route_13 needed more than 26 extra rounds against overflow.
 set balance_steps {{55.0 BUFx4_ASAP7_75t_L} {55.0 BUFx4_ASAP7_75t_L} {55.0 BUFx4_ASAP7_75t_L}
-    {45.0 BUFx4_ASAP7_75t_L} {25.0 BUFx2_ASAP7_75t_L} {25.0 BUFx2_ASAP7_75t_L}}
+    {45.0 BUFx4_ASAP7_75t_L}}
 set balance_tolerance 0.0
 # Leaves are then trimmed by size to within trim_window (ps at SS) of one
 # target.
@@ -89,10 +92,10 @@ set balance_group_span 20
 set balance_group_size 8
 
 # Hold at the pipes' pins comes from their views, which flat timing reads a
-# few ps worse. The tree and global route repair hold to 12 ps, above the
-# ECO's 8 ps, so that the ECO mends only what routing moved (28 endpoints in
-# top_route_10 at 10 ps).
-set hold_margin 12
+# few ps worse. The tree and global route repair hold to 10 ps, above the
+# ECO's 8 ps. At 12 ps the tree added 2,557 hold buffers against 1,923, which
+# crowded the strip (top_route_12).
+set hold_margin 10
 # The clock gates' enables lost about 25 ps between the tree and sign-off,
 # since the gate's clock arrives a subtree earlier than its registers'. In
 # top_route_7 a clone's enable still lost 13.6 ps from global route (+16.5)

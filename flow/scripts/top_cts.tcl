@@ -245,8 +245,7 @@ puts "top_cts: $leaf_buffers leaf buffers added"
 # register comes within one buffer delay of the latest. The arrival is the
 # late one at SS, and the tck tree is left alone. A BUFx4 adds 30 to 55 ps
 # with its wire, so the first rounds count 55 ps a buffer and never
-# overshoot. A last round of BUFx2, about 25 ps each, leaves every register
-# within about 25 ps of the latest for the trim below.
+# overshoot, and the trim below closes part of the rest.
 # Clock pins from west to east, in groups of at most size pins that span at
 # most span um (x plus y)
 proc nearby_groups {pins span size} {
