@@ -270,6 +270,36 @@ only data paths.
      - 0
      - 0 after detailed route; 3,538 in the ECO route's third attempt
      - not read
+   * - `top_route_11 <top_route.rst>`_
+     - 8c94f60, clone of the pipe of a4131bf, 14 threads
+     - hsr
+     - global route stopped after more than 26 extra rounds against overflow
+     - +24.0 (tree stage)
+     - 0
+     - +9.7 (tree stage)
+     - not converged
+     - not run
+     - not read
+   * - `top_route_12 <top_route.rst>`_
+     - f0d9ae1
+     - hsr
+     - global route stopped as in ``top_route_11``
+     - not read
+     - not read
+     - not read
+     - not converged
+     - not run
+     - not read
+   * - `top_route_13 <top_route.rst>`_
+     - f0d9ae1 with clock trunks from M4 (not committed)
+     - hsr
+     - global route in more than 26 extra rounds against overflow
+     - not read
+     - not read
+     - not read
+     - not converged
+     - not run
+     - not read
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad
