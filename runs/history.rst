@@ -9,6 +9,29 @@ every slack and power figure here is an estimate.
 By run
 ------
 
+``top_route_11`` to ``top_route_14``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The designed pipe clock branch, the register tree's trim, the broadcast
+  trees and the step-down margins, on the pipe of a4131bf.
+* No run reached detailed route: each global route needed over 26 extra
+  rounds against overflow (*Top power grid, clock tree and routing*,
+  section Eleventh to fourteenth passes).
+* The ECO route's DRT-1231 stops of ``top_route_10`` were traced to wire
+  ends on cell pins at gcell edges, and the ECO now unroutes such nets
+  first (*ECO route stops with DRT-1231*).
+* At 21781dc, ``make ci`` gave ``ci: 8 passed, 0 failed`` from a clean clone
+  with an empty HOME.
+
+``top_route_10``
+~~~~~~~~~~~~~~~~
+
+* A clean clone at 14 threads: the pipe passed sign-off again, and the top
+  reached detailed route with no marker, setup +23.6 ps at SS before the
+  ECO, and skew 108.5 ps at SS. Its ECO route stopped on DRT-1231 and was
+  not finished (*Top power grid, clock tree and routing*, section Tenth
+  pass).
+
 ``top_route_9``
 ~~~~~~~~~~~~~~~
 

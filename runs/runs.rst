@@ -300,6 +300,16 @@ only data paths.
      - not converged
      - not run
      - not read
+   * - `top_route_14 <top_route.rst>`_
+     - 21781dc
+     - hsr
+     - global route in more than 26 extra rounds against overflow
+     - +25.2 (tree stage)
+     - 0
+     - +8.9 (tree stage)
+     - not converged
+     - not run
+     - not read
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad
