@@ -827,10 +827,13 @@ gain of 3 ps or more. Whole delay buffers ahead of the branch root or the
 register tree set the pipes' mean against the top's registers, and they are
 common to all eight pipes.
 
-The branch's nets take a rule of double width and spacing on M4 to M7. The
-global router keeps every clock net that drives no register (the branch and
-the register tree's trunks) on M6 and M7. The leaves, which end on register
-clock pins (the pipes' ``clk`` pins among them), are routed as signals.
+The branch's root, half and column nets take a rule of double width and
+spacing on M4 to M7. The global router keeps every clock net that drives no
+register (the branch and the register tree's trunks) on M6 and M7. The
+leaves, which end on register clock pins (the pipes' ``clk`` pins among them),
+are routed as signals under the default rule: each column's two leaves start
+beside the south pipe's pin row, where a wire under the wide rule does not
+fit between the pipe's M4 and M5 pins.
 
 The register tree is balanced in whole BUFx4 delay buffers, so that every
 register comes within one buffer delay (30 to 55 ps at SS) of the latest,

@@ -548,7 +548,16 @@ puts [format "top_cts: register arrivals %.1f to %.1f ps at SS after the trim" \
 # (balance_pipe_leaves), here, at global route and in the ECO. The global
 # router takes the leaves, which end on a register clock pin, for signal
 # nets, and keeps every other clock net on M6 and M7 (min_clock_layer).
-# Every branch net takes a rule of double width and spacing.
+# The root, half and column nets, which run along the band, take a rule of
+# double width and spacing. The leaves keep the default rule: each column's
+# two leaf buffers stand beside the south pipe's clk pin, among the pipe's
+# M4 and M5 pins, where a leaf under the rule (on M4 to M7, or on M6 and M7
+# alone) never fitted. The global router then ended each round of extra
+# iterations with overflow there, dropped the rule of one net and began the
+# rounds again: on top_route_14's tree, rounds of 5 iterations ended on
+# clk_pipe5, clk_pipe2 and clk_pipe7 with 455 overflows left, while with the
+# leaves on the default rule the router dropped no rule and left 285, all
+# of them on the north pipes' input climbs that further rounds clear.
 set rows [lmap row [$block getRows] { um [[$row getBBox] yMax] }]
 set band_top [expr {[tcl::mathfunc::max {*}$rows] - 0.27}]
 foreach blockage [$block getBlockages] {
@@ -586,7 +595,6 @@ foreach side {west east} columns {{0 1} {2 3}} {
             add_buffer u_clk_pipe_leaf$number $pipe_leaf_buffer $column_net $leaf \
                 [expr {$x + ($number % 2 ? 0.54 : -1.62)}] $band_top
             [[$block findInst u_pipe$number] findITerm clk] connect $leaf
-            lappend branch_nets $leaf
         }
     }
 }
