@@ -303,7 +303,9 @@ only data paths.
    * - `top_route_14 <top_route.rst>`_
      - 21781dc
      - hsr
-     - global route in more than 26 extra rounds against overflow
+     - global route in more than 26 extra rounds against overflow: the
+       router drops one net's rule after each round with overflow left and
+       begins again (fifteenth pass)
      - +25.2 (tree stage)
      - 0
      - +8.9 (tree stage)
