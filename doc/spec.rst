@@ -827,8 +827,9 @@ gain of 3 ps or more. Whole delay buffers ahead of the branch root or the
 register tree set the pipes' mean against the top's registers, and they are
 common to all eight pipes.
 
-The branch's root, half and column nets take a rule of double width and
-spacing on M4 to M7. The global router keeps every clock net that drives no
+The branch's root, half and column nets take a rule of double spacing on M4
+to M7 and double width on M6 and M7, where they run (a wide piece on M4 or M5
+in a via stack breaks the layers' rectangles-only rule). The global router keeps every clock net that drives no
 register (the branch and the register tree's trunks) on M6 and M7. The
 leaves, which end on register clock pins (the pipes' ``clk`` pins among them),
 are routed as signals under the default rule: each column's two leaves start
