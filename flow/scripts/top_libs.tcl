@@ -95,7 +95,7 @@ proc channel_layer_adjustments {} {
     lappend edges [$die xMax]
     foreach {low high} $edges {
         if {$high <= $low} continue
-        foreach layer {M2 M3 M4 M5 M6} {
+        foreach layer {M2 M3 M5} {
             set_global_routing_region_adjustment [list [expr {$low / $dbu}] [expr {$south_low / $dbu}] \
                 [expr {$high / $dbu}] [expr {$north_low / $dbu}]] -layer $layer -adjustment 1.0
         }
@@ -108,12 +108,8 @@ proc channel_layer_adjustments {} {
 
 # The region adjustment did not reach the die's outermost gcell column, and
 # in top_route_10 climbs to u_pipe1 still ran up it on M3 (323.8 ps at the
-# pin). Obstructions close M2 to M6 in the east and west edge margins
-# beside the pipes to both routers, so a climb there keeps to M7 as over the
-# pipes. With M4 and M6 left open, the global router of top_route_15 jogged
-# climbs between the two outermost gcell columns on M6, in a gcell that lies
-# mostly over u_pipe6, and the detailed router drew those jogs across the
-# pipe's M6 obstruction: 8 shorts that 11 rounds did not clear.
+# pin). Obstructions close M2, M3 and M5 in the east and west edge margins
+# beside the pipes to both routers.
 proc edge_obstructions {} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -130,7 +126,7 @@ proc edge_obstructions {} {
         if {$west eq "" || [$box xMin] < $west} { set west [$box xMin] }
         if {$east eq "" || [$box xMax] > $east} { set east [$box xMax] }
     }
-    foreach layer {M2 M3 M4 M5 M6} {
+    foreach layer {M2 M3 M5} {
         set layer [$tech findLayer $layer]
         odb::dbObstruction_create $block $layer [$die xMin] $low $west $high
         odb::dbObstruction_create $block $layer $east $low [$die xMax] $high
