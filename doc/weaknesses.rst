@@ -34,12 +34,16 @@ Listed misses
   pipes' pins are not covered (``top_route_8`` once stopped on
   ``u_pipe2/cmd_data[30]``, unexplained). The whole-block route after a
   stop stays as a fallback.
-* The designed pipe clock branch (root, half, column and leaf buffers) has
-  not reached detailed route. Its first two runs, with every clock trunk kept
-  on M6 and M7 (``top_route_11`` with a wide rule on all 1,204 trunks,
-  ``top_route_12`` with it on the branch only), needed more than 26 extra
-  global-route rounds against overflow, where ``top_route_10`` needed 9, and
-  were stopped.
+* The designed pipe clock branch has reached detailed route once
+  (``top_route_15``, stopped after 11 rounds at 90 markers). Its 8 shorts
+  on M6 beside ``u_pipe6`` come from global-route jogs in the gcells that
+  straddle a pipe's side edge; closing M4 and M6 there, by obstructions or
+  by region adjustments, derated the global route so far that it no longer
+  converged. The fix is open.
+* On the global routes of ``top_route_15`` the north pipes' clk pins were
+  about 19 ps later than the south ones at SS, with every north leaf at
+  BUFx24 and every south leaf at the weakest size whose edge stays within
+  52 ps: the pins' spread misses the 10 ps aim.
 * On the placement estimate the north pipes' clk pins are about 19 ps later
   than the south ones at SS even with the weakest south leaf whose edge stays
   within 52 ps (``top_route_12``). The estimate times the climb at the

@@ -8,7 +8,7 @@ The unit after detailed route in `top_route_10` (pipes as outlines, north-pipe i
 
 ## Status
 
-**Not signed off, no release.** The pipe passes sign-off (SIGNOFF PASS in `pipe_route_4`, `pipe_route_6` and again in the clean-clone run `top_route_10`). The top has no SIGNOFF PASS. Its last full sign-off (`top_route_8`) missed setup on one path and signal slew on 37 pins. `top_route_10` reached detailed route with no marker, but missed the skew across the hierarchy (108.5 ps at SS) and its ECO route stopped on DRT-1231. The pipes' clock branch was then rebuilt as a designed structure (8c94f60 to 21781dc), and the ECO's DRT-1231 stops were traced to wire ends on pins at gcell edges (d7fdc49). No run of the new branch has reached detailed route: `top_route_11` to `top_route_14` each needed over 26 extra global-route rounds against overflow, where `top_route_10` needed 9, and the cause is open. See [Runs](runs/runs.rst) and [Status history](runs/history.rst).
+**Not signed off, no release.** The pipe passes sign-off (SIGNOFF PASS in `pipe_route_4`, `pipe_route_6` and again in the clean-clone run `top_route_10`). The top has no SIGNOFF PASS. Its last full sign-off (`top_route_8`) missed setup on one path and signal slew on 37 pins. `top_route_10` reached detailed route with no marker, but missed the skew across the hierarchy (108.5 ps at SS) and its ECO route stopped on DRT-1231. The pipes' clock branch was then rebuilt as a designed structure (8c94f60 to 21781dc), and the ECO's DRT-1231 stops were traced to wire ends on pins at gcell edges (d7fdc49). The global routes of `top_route_11` to `top_route_14` did not stop for lack of room: the router drops one net's non-default rule after each round of extra iterations that leaves overflow and begins again, and the pipe leaves under the wide rule never fitted beside the south pipes' pins. With the leaves on the default rule (489d456) `top_route_15` converged in 9 extra iterations (setup +13.5 ps, hold +9.7 ps on the global routes; north pipes' clk pins about 19 ps after the south ones). Its detailed route then kept 81 Rect Only markers from the branch's wide rule on M4 and M5 (fixed in f24784c) and 8 shorts beside `u_pipe6`, which are open. The pipe passed sign-off again in a clean clone of 9a50904 (SIGNOFF PASS, setup +56.1 ps, hold +9.1 ps). See [Runs](runs/runs.rst) and [Status history](runs/history.rst).
 
 ## Targets and results
 
