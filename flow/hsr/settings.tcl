@@ -111,6 +111,11 @@ set hold_buffer_percent 40
 # detailed router stops at M7.
 set groute_top_layer M8
 set groute_adjustment 0.15
+# The global router's gcell (um) on this kit's tracks, with the grid's origin
+# at the die's corner (GRT-0023 in top_route_15). The pipes' side-edge
+# closures (top_libs.tcl) are drawn on it, and the global-route stage stops
+# if its grid differs.
+set groute_gcell 0.57
 # Slew repaired at global route to this percentage under the limit. In
 # top_route_6 the six worst pipe inputs read 1.4 to 1.9 times their
 # global-route slew once extracted.

@@ -104,6 +104,107 @@ proc channel_layer_adjustments {} {
         set_global_routing_region_adjustment [list [expr {[$die xMin] / $dbu}] [expr {$south_high / $dbu}] \
             [expr {[$die xMax] / $dbu}] [expr {$north_low / $dbu}]] -layer $layer -adjustment 1.0
     }
+    foreach side [pipe_side_edges] {
+        lassign $side pipe edge column row_low row_high
+        # The closed edge joins gcell column (column) and (column + 1). The
+        # region runs from the centre of the column before to the centre of
+        # the column after, and one row past the pipe's rows at both ends.
+        set region [list [gcell_centre [expr {$column - 1}]] [gcell_centre [expr {$row_low - 1}]] \
+            [gcell_centre [expr {$column + 1}]] [gcell_centre [expr {$row_high + 1}]]]
+        foreach layer $::pipe_side_layers {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+        }
+    }
+}
+
+# PIPE SIDE EDGES
+# The pipe's abstract obstructs M1 to M6 over the whole block. The global
+# router takes a horizontal layer's capacity off the edges between the
+# gcells that an obstruction covers, but not off the edge from the gcell that
+# holds the pipe's side edge to the next gcell outside. Where that gcell lies
+# mostly over the pipe, the router still jogged nets out of it on M6
+# (top_route_15: climbs to u_pipe7 in the gcell from 504.45 to 505.02 um,
+# against u_pipe6's east edge at 504.9 um), and the detailed router could
+# land their vias only on the pipe's obstruction: 8 shorts through 11
+# rounds. Wherever the gcell's centre lies over a pipe, its edge to the gcell
+# outside is closed on the horizontal layers below M7, in the rows that lie
+# wholly over the pipe. In a corner gcell the wires can still turn beside the
+# pipe, and no pipe pin lies in a closed gcell (the pins are on M5, 1.0 um
+# and more from the pipe's sides).
+# A region adjustment of 1.0 closes the edges of the gcells inside its region
+# only, not those of its first and last column and row, so each region
+# reaches one gcell past the closed edge on both sides.
+set pipe_side_layers {M2 M4 M6}
+proc gcell_dbu {} {
+    return [expr {round($::groute_gcell * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc gcell_centre {index} {
+    return [expr {($index + 0.5) * $::groute_gcell}]
+}
+# One entry a closed edge: pipe, west or east, the gcell column west of the
+# edge, and the first and last gcell row that lies wholly over the pipe.
+proc pipe_side_edges {} {
+    set block [ord::get_db_block]
+    set gcell [gcell_dbu]
+    set half [expr {$gcell / 2}]
+    set edges {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set row_low [expr {([$box yMin] + $gcell - 1) / $gcell}]
+        set row_high [expr {[$box yMax] / $gcell - 1}]
+        # East: the gcell that holds the edge, if its centre is over the pipe.
+        set column [expr {([$box xMax] - 1) / $gcell}]
+        if {[$box xMax] % $gcell && $column * $gcell + $half < [$box xMax]} {
+            lappend edges [list [$inst getName] east $column $row_low $row_high]
+        }
+        # West: the gcell that holds the edge, if its centre is over the pipe;
+        # the closed edge joins it to the gcell west of it.
+        set column [expr {[$box xMin] / $gcell}]
+        if {[$box xMin] % $gcell && $column * $gcell + $half >= [$box xMin]} {
+            lappend edges [list [$inst getName] west [expr {$column - 1}] $row_low $row_high]
+        }
+    }
+    return $edges
+}
+# The guides on the closed layers that cross a closed edge, read after a
+# global route, whose gcell grid must be the one that the closures assume.
+proc pipe_side_crossings {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set gcell [gcell_dbu]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "pipe_side_crossings: the database has no gcell grid"
+    }
+    lassign [$grid getGridPatternX 0] x_origin x_count x_step
+    lassign [$grid getGridPatternY 0] y_origin y_count y_step
+    if {$x_origin != 0 || $y_origin != 0 || $x_step != $gcell || $y_step != $gcell} {
+        error "pipe_side_crossings: gcell grid origin ($x_origin, $y_origin), step ($x_step, $y_step),\
+            not the closures' (0, 0) and $gcell"
+    }
+    set edges {}
+    foreach side [pipe_side_edges] {
+        lassign $side pipe edge column row_low row_high
+        lappend edges [list $pipe $edge [expr {($column + 1) * $gcell}] [expr {$row_low * $gcell}] \
+            [expr {($row_high + 1) * $gcell}]]
+    }
+    set crossings {}
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            set layer [[$guide getLayer] getName]
+            if {$layer ni $::pipe_side_layers} continue
+            set box [$guide getBox]
+            foreach edge $edges {
+                lassign $edge pipe side x y_low y_high
+                if {[$box xMin] < $x && [$box xMax] > $x && [$box yMin] < $y_high && [$box yMax] > $y_low} {
+                    lappend crossings [list [$net getName] $layer $pipe $side \
+                        [expr {double($x) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+                }
+            }
+        }
+    }
+    return $crossings
 }
 
 # The region adjustment did not reach the die's outermost gcell column, and

@@ -89,6 +89,24 @@ if {$step eq "global"} {
         error "top_route: $overflow congested gcells remain after global route"
     }
 
+    # PIPE SIDE EDGES
+    # A guide across a closed pipe side edge (top_libs.tcl) is a via that the
+    # detailed router can land only on the pipe's obstruction. The check
+    # counted 18 such guides on top_route_15's global routes, made before
+    # the closures.
+    set crossings [pipe_side_crossings]
+    set crossing_report [open $reports/route_global_side_crossings.txt w]
+    puts $crossing_report "# Guides across the closed pipe side edges: net, layer, pipe, side, edge x (um), guide y (um)"
+    foreach crossing $crossings {
+        puts $crossing_report $crossing
+    }
+    close $crossing_report
+    puts "top_route: [llength [pipe_side_edges]] pipe side edges closed, [llength $crossings] guides cross them"
+    if {[llength $crossings]} {
+        write_db [file rootname $::env(TOP_OUT)]_congested.odb
+        error "top_route: [llength $crossings] guides cross a closed pipe side edge ($reports/route_global_side_crossings.txt)"
+    }
+
     # REPORTS
     estimate_parasitics -global_routing
     write_pipe_clock $reports/route_global_pipe_clock.txt [lmap number {0 1 2 3 4 5 6 7} {string cat u_pipe $number}]
