@@ -312,6 +312,28 @@ only data paths.
      - not converged
      - not run
      - not read
+   * - `top_route_15 <top_route.rst>`_
+     - 489d456
+     - hsr
+     - detailed route stopped after round 11 at 90 markers: 81 Rect Only
+       from the branch rule's width on M4 and M5, 8 shorts beside
+       ``u_pipe6``, 1 spacing (fifteenth pass)
+     - +13.5 (global route)
+     - not read
+     - +9.7 (global route)
+     - 0
+     - 90 markers
+     - not read
+   * - `top_route_16 <top_route.rst>`_
+     - 57a8007
+     - hsr
+     - stopped with the session before global route
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad
