@@ -18,10 +18,13 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grout
 set_global_routing_layer_adjustment $groute_top_layer 1.0
 channel_layer_adjustments
 global_route -start_incremental
-estimate_parasitics -placement
-foreach corner $lib_corners {
-    read_spef -corner $corner $::env(TOP_SPEF)
+proc read_extraction {} {
+    estimate_parasitics -placement
+    foreach corner $::lib_corners {
+        read_spef -corner $corner $::env(TOP_SPEF)
+    }
 }
+read_extraction
 # The port budgets' reference register is the one nearest the mean arrival,
 # chosen when the SDC is read, so the SDC is read again on the extracted
 # wires. Port loads set by a later SDC are timed only once the SPEF is read
@@ -82,6 +85,11 @@ if {[file exists $global_file]} {
 }
 set resized_leaves [balance_pipe_leaves $pipe_names 0 $pipe_leaf_gain]
 puts "top_$stage: [llength $resized_leaves] pipe leaves resized ($resized_leaves)"
+# Each size tried leaves its leaf's nets marked for new parasitics, and the
+# repair below then stopped with EST-0104 (top_route_17). The extraction is
+# read again: the leaves' wires are unchanged, and a new size changes only
+# pin capacitances, which come from the Liberty.
+read_extraction
 clock_spread $pipe_names
 
 # REPAIR
