@@ -107,6 +107,7 @@ $(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_1_groute.odb $(TOP_BUILD)/6_2_route.i
 # extraction, and only the nets that the repair touched are routed again.
 $(eval $(call stamp,$(TOP_BUILD)/6_3_eco.inputs,flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_droute.tcl $(TOP_LATE_LIBS)))
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_2_route.odb $(TOP_BUILD)/6_3_eco.inputs
+	rm -f $(TOP_REPORTS)/eco_drc_attempts.txt
 	TOP_DB=$< TOP_SPEF=$(TOP_BUILD)/6_2_route.spef \
 	    $(TOP_OPENROAD) -log $(TOP_BUILD)/6_2_extract.log flow/scripts/top_extract.tcl
 	$(TOP_LATE_ENV) TOP_DB=$< TOP_SPEF=$(TOP_BUILD)/6_2_route.spef TOP_OUT=$@ \
@@ -117,7 +118,7 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_2_route.odb $(TOP_BUILD)/6_3_eco.inputs
 # rounds again.
 $(eval $(call stamp,$(TOP_BUILD)/6_4_clean.inputs,flow/scripts/top_clean.tcl flow/scripts/top_droute.tcl $(TOP_LATE_LIBS)))
 $(TOP_BUILD)/6_4_clean.odb: $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/6_4_clean.inputs
-	$(TOP_LATE_ENV) TOP_DB=$< TOP_OUT=$@ \
+	$(TOP_LATE_ENV) TOP_DB=$< TOP_OUT=$@ TOP_ROUTE_RECORD=$(TOP_REPORTS)/eco_drc_attempts.txt \
 	    $(TOP_OPENROAD) -log $(TOP_BUILD)/6_4_clean.log flow/scripts/top_clean.tcl
 
 # The first ECO times the buffers that it adds from placement, and they
@@ -127,6 +128,7 @@ $(TOP_BUILD)/6_4_clean.odb: $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/6_4_clean.inpu
 # routed again, 1,984, 139, 133 and 0 markers, and none after the cleanup).
 $(eval $(call stamp,$(TOP_BUILD)/6_5_eco2.inputs,flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_droute.tcl $(TOP_LATE_LIBS)))
 $(TOP_BUILD)/6_5_eco2.odb: $(TOP_BUILD)/6_4_clean.odb $(TOP_BUILD)/6_5_eco2.inputs
+	rm -f $(TOP_REPORTS)/eco2_drc_attempts.txt
 	TOP_DB=$< TOP_SPEF=$(TOP_BUILD)/6_4_clean.spef \
 	    $(TOP_OPENROAD) -log $(TOP_BUILD)/6_4_extract.log flow/scripts/top_extract.tcl
 	$(TOP_LATE_ENV) TOP_DB=$< TOP_SPEF=$(TOP_BUILD)/6_4_clean.spef TOP_OUT=$@ TOP_STAGE=eco2 TOP_DROUTE_ITERATIONS=3 \
@@ -134,7 +136,7 @@ $(TOP_BUILD)/6_5_eco2.odb: $(TOP_BUILD)/6_4_clean.odb $(TOP_BUILD)/6_5_eco2.inpu
 
 $(eval $(call stamp,$(TOP_BUILD)/6_6_clean2.inputs,flow/scripts/top_clean.tcl flow/scripts/top_droute.tcl $(TOP_LATE_LIBS)))
 $(TOP_BUILD)/6_6_clean2.odb: $(TOP_BUILD)/6_5_eco2.odb $(TOP_BUILD)/6_6_clean2.inputs
-	$(TOP_LATE_ENV) TOP_DB=$< TOP_OUT=$@ TOP_STAGE=clean2 \
+	$(TOP_LATE_ENV) TOP_DB=$< TOP_OUT=$@ TOP_STAGE=clean2 TOP_ROUTE_RECORD=$(TOP_REPORTS)/eco2_drc_attempts.txt \
 	    $(TOP_OPENROAD) -log $(TOP_BUILD)/6_6_clean2.log flow/scripts/top_clean.tcl
 
 $(eval $(call stamp,$(TOP_BUILD)/6_final.inputs,flow/scripts/top_final.tcl $(TOP_LATE_LIBS)))

@@ -16,6 +16,27 @@ set iterations [expr {[info exists ::env(TOP_CLEANUP_ITERATIONS)] ? $::env(TOP_C
 
 set passes [expr {[info exists ::env(TOP_CLEANUP_PASSES)] ? $::env(TOP_CLEANUP_PASSES) : $cleanup_route_passes}]
 
+# A route that ended with no marker needs no cleanup: on top_route_17's ECO
+# database (no marker after the ECO's route) the cleanup's first round found
+# 206 markers of its own at 70% of the block, 37 minutes in. TOP_ROUTE_RECORD
+# names the attempts file of the ECO stage's route (route_with_retry), which
+# make removes before that stage, so a stage that routed nothing leaves none
+# and the cleanup runs.
+set previous_clean 0
+if {[info exists ::env(TOP_ROUTE_RECORD)] && [file exists $::env(TOP_ROUTE_RECORD)]} {
+    set handle [open $::env(TOP_ROUTE_RECORD)]
+    set last [lindex [split [string trim [read $handle]] \n] end]
+    close $handle
+    if {[regexp {^attempt \d+ whole_block \d+ finished markers 0\M} $last]} {
+        set previous_clean 1
+    }
+    puts "top_$stage: the previous route's last attempt: $last"
+}
+if {$previous_clean} {
+    set passes 0
+    puts "top_$stage: the previous route left no marker, no cleanup pass"
+}
+
 # Each pass starts the rounds again; a pass that leaves no marker ends the
 # stage.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
