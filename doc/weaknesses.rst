@@ -32,18 +32,25 @@ Listed misses
   incremental detailed route. On a replay of that ECO this routed two
   rounds without a stop, but it has not been through a full ECO, and the
   pipes' pins are not covered (``top_route_8`` once stopped on
-  ``u_pipe2/cmd_data[30]``, unexplained). The whole-block route after a
-  stop stays as a fallback.
-* The designed pipe clock branch has reached detailed route once
-  (``top_route_15``, stopped after 11 rounds at 90 markers). Its 8 shorts
-  on M6 beside ``u_pipe6`` come from global-route jogs in the gcells that
-  straddle a pipe's side edge; closing M4 and M6 there, by obstructions or
-  by region adjustments, derated the global route so far that it no longer
-  converged. The fix is open.
-* On the global routes of ``top_route_15`` the north pipes' clk pins were
-  about 19 ps later than the south ones at SS, with every north leaf at
-  BUFx24 and every south leaf at the weakest size whose edge stays within
-  52 ps: the pins' spread misses the 10 ps aim.
+  ``u_pipe2/cmd_data[30]``, unexplained). The ECO of ``top_route_17``
+  routed 239 nets in its first attempt with no stop, after two nets were
+  unrouted by that guard. The whole-block route after a stop stays as a
+  fallback.
+* The designed pipe clock branch routes, but its delay is not fixed by
+  design: in ``top_route_17`` the pipes' clk pins came out 13.0 to 28.8 ps
+  later at SS (15.6 to 32.1 ps at FF) on the detailed route's extraction
+  than on the global routes, against the 5 ps aimed at, the north row most.
+  The cause has not been read (the global route's estimate against the
+  extraction of the wide M6 and M7 branch and of the leaves' climbs).
+* The north pipes' clk pins stay later than the south ones with every north
+  leaf at BUFx24: about 19 ps on the global routes of ``top_route_15`` and
+  ``top_route_17``, and 14 to 34 ps on ``top_route_17``'s extraction (south
+  201.7 to 203.9 ps, north 217.8 to 235.8 ps at SS). The pins' spread misses
+  the 10 ps aim; the whole spread with the pipes' flops was 90.8 ps at SS
+  and 83.1 ps at FF by the ECO's own measure, under the 100 ps limit but
+  over the 85 ps aim.
+* The ECO of ``top_route_17`` changed 239 nets (16 slew and 104 hold
+  buffers), against the aim of fewer than 50.
 * On the placement estimate the north pipes' clk pins are about 19 ps later
   than the south ones at SS even with the weakest south leaf whose edge stays
   within 52 ps (``top_route_12``). The estimate times the climb at the

@@ -8,7 +8,7 @@ The unit after detailed route in `top_route_10` (pipes as outlines, north-pipe i
 
 ## Status
 
-**Not signed off, no release.** The pipe passes sign-off (SIGNOFF PASS in `pipe_route_4`, `pipe_route_6` and again in the clean-clone run `top_route_10`). The top has no SIGNOFF PASS. Its last full sign-off (`top_route_8`) missed setup on one path and signal slew on 37 pins. `top_route_10` reached detailed route with no marker, but missed the skew across the hierarchy (108.5 ps at SS) and its ECO route stopped on DRT-1231. The pipes' clock branch was then rebuilt as a designed structure (8c94f60 to 21781dc), and the ECO's DRT-1231 stops were traced to wire ends on pins at gcell edges (d7fdc49). The global routes of `top_route_11` to `top_route_14` did not stop for lack of room: the router drops one net's non-default rule after each round of extra iterations that leaves overflow and begins again, and the pipe leaves under the wide rule never fitted beside the south pipes' pins. With the leaves on the default rule (489d456) `top_route_15` converged in 9 extra iterations (setup +13.5 ps, hold +9.7 ps on the global routes; north pipes' clk pins about 19 ps after the south ones). Its detailed route then kept 81 Rect Only markers from the branch's wide rule on M4 and M5 (fixed in f24784c) and 8 shorts beside `u_pipe6`, which are open. The pipe passed sign-off again in a clean clone of 9a50904 (SIGNOFF PASS, setup +56.1 ps, hold +9.1 ps). See [Runs](runs/runs.rst) and [Status history](runs/history.rst).
+**Not signed off, no release.** The pipe passes sign-off (SIGNOFF PASS in `pipe_route_4`, `pipe_route_6`, and again in clean clones of `top_route_10` and 9a50904: setup +56.1 ps, hold +9.1 ps). The top has no SIGNOFF PASS yet; its last full sign-off (`top_route_8`) missed setup on one path and slew on 37 pins. The pipes' clock branch is now a designed structure, and `top_route_17` (2c805ce, 14 threads) took it through detailed route with no marker (56 min, 7 rounds) and through the ECO, whose route finished with no DRT-1231 stop: on the detailed route's extraction setup was +31.4 ps and hold +2.0 ps, after the ECO +30.7 ps and +7.7 ps (flow corners). Its 8 former shorts beside `u_pipe6` were cured by closing the pipes' side-edge gcells to the global router (7de268c). Open: the pipes' clk pins moved 13 to 32 ps from global route to extraction (aim 5), the north row stays 14 to 34 ps later than the south (aim 10), the ECO changed 239 nets (aim 50), and `top_route_17` had not finished its last stages and has no sign-off run. See [Runs](runs/runs.rst) and [Status history](runs/history.rst).
 
 ## Targets and results
 
@@ -18,7 +18,7 @@ Figures rest on the typical-only SRAM view, so slack, power and IR drop are esti
 |---|---|---|---|
 | clock | 1.0 GHz at SS | pipe setup +56.1 ps SS, every mode; top flat +23.6 ps SS before the ECO | `pipe_route_6`, `top_route_10` |
 | hold | 8 ps uncertainty | pipe +9.1 ps FF; top flat -3.5 ps FF before the ECO's hold repair | `pipe_route_6`, `top_route_10` |
-| skew | 100 ps across the hierarchy | 108.5 ps SS, 119.5 ps FF (top registers 100.1, pipe pins 22.5, widest pipe 45.5 at SS) | `top_route_10` |
+| skew | 100 ps across the hierarchy | 108.5 ps SS, 119.5 ps FF (`make skew`, `top_route_10`); 90.8 ps SS, 83.1 ps FF by the ECO's own measure, not yet by `make skew` (`top_route_17`) | `top_route_10`, `top_route_17` |
 | cells | pipe 52,000, top 32,000 ceilings | pipe 40,375; top 26,822 placed | `pipe_route_4`, `top_route_8` |
 | macros, lanes | 64, 4 to 8 | 64, 8 | |
 | throughput | 128.5 cycles a full tile | 128.25 | bench `workload` |
