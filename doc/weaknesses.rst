@@ -40,8 +40,11 @@ Listed misses
   design: in ``top_route_17`` the pipes' clk pins came out 13.0 to 28.8 ps
   later at SS (15.6 to 32.1 ps at FF) on the detailed route's extraction
   than on the global routes, against the 5 ps aimed at, the north row most.
-  The cause has not been read (the global route's estimate against the
-  extraction of the wide M6 and M7 branch and of the leaves' climbs).
+  The cause: the platform's estimate gives M6 11.9 ohm/um, and the
+  extraction of the branch's double-width M6 about 20 ohm/um, so the root to
+  west wire went from 19.4 to 36.4 ps and the north leaf's climb from 28.0
+  to 42.8 ps, with a 131.6 ps edge at ``u_pipe1/clk`` (87.7 ps estimated).
+  The estimate's layer resistances are not yet set from the extraction.
 * The north pipes' clk pins stay later than the south ones with every north
   leaf at BUFx24: about 19 ps on the global routes of ``top_route_15`` and
   ``top_route_17``, and 14 to 34 ps on ``top_route_17``'s extraction (south
