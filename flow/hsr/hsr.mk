@@ -155,7 +155,7 @@ TOP_KIT_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 
 $(eval $(call stamp,$(TOP_BUILD)/hsr_lyt.inputs,$(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PIPE_LEF)))
 $(TOP_BUILD)/hsr.lyt: $(TOP_BUILD)/hsr_lyt.inputs
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
 	    --lef-files $(TOP_KIT_LEFS) $(TOP_PIPE_LEF) --reference-dir $(TOP_BUILD)
 
 $(eval $(call stamp,$(TOP_BUILD)/6_final_gds.inputs,$(TOP_PIPE_GDS)))
