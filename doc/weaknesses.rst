@@ -13,12 +13,14 @@ Listed misses
   sign-off (``top_route_8``) missed setup by 53.9 ps at SS on the path from
   ``u_pipe3/scan_out[3]`` to the port ``scan_out[15]`` and signal slew on 37
   pins, and ``top_eco2_try`` missed electrical on 2 pipe inputs.
-* Skew across the hierarchy is 108.5 ps at SS and 119.5 ps at FF on the
-  detailed route's extraction of ``top_route_10`` (``make skew``). The top's
-  own registers spread over 100.1 ps there, against 56 ps on the tree
-  stage's estimate, mostly because the free register tree's west leaves came
-  out up to 45 ps later once routed. The eight pipes' clk pins spread over
-  22.5 ps and the widest pipe over 45.5 ps.
+* Skew across the hierarchy is 104.0 ps at SS and 107.1 ps at FF on the
+  final views of ``top_route_17`` (``make skew``, limit 100 ps): top
+  registers 68.2 ps, the eight pipes' clk pins 37.1 ps, the widest pipe
+  45.5 ps at SS. The north pipes' pins come 16 to 35 ps after the south
+  ones. In ``top_route_10`` it was 108.5 and 119.5 ps.
+* Flat setup of ``top_route_17`` is +11.1 ps at SS (func, capture and
+  mbist), 3.9 ps short of the +15 ps aimed at after the final ECO; its 20
+  worst paths have not been read.
 * The ECO's detailed route stopped with DRT-1231 in ``top_route_10`` on D
   pins of two distributor flops whose nets the ECO did not change. The
   router stops when a route that starts from wires finds a net whose wire

@@ -334,6 +334,17 @@ only data paths.
      - not run
      - not run
      - not read
+   * - `top_route_17 <top_route.rst>`_
+     - 7de268c to 980072a (ECO, cleanup and GDS fixes on the same build)
+     - hsr
+     - GDS; flat setup +11.1 ps, hold +3.7 ps FF, skew 104.0 ps SS and
+       107.1 ps FF (fails); no full sign-off
+     - +28.6 (final stage), +11.1 flat
+     - 0
+     - +8.1 (final stage), +3.7 flat FF
+     - 0
+     - 0 router markers
+     - 107,692 (design area, 86%)
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad

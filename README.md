@@ -2,13 +2,13 @@
 
 The HSR unit removes hidden surfaces and fetches primitive parameters for one shader cluster of a tile-based deferred GPU. Eight copies of the hardened partition `hsr_pipe` each test depth on one 32 x 32-pixel tile, eight pixels a clock, against depth and tag buffers in eight `fakeregfile_128x64` macros. The top level `hsr` hands tiles to the pipes, merges their visible lists and fetches each visible primitive's parameters over an AXI4 read master. The kit is ASAP7 at 1.0 GHz at SS (0.63 V, 100 C). Test access is full scan, memory BIST, an IEEE 1149.1 TAP and an IEEE 1687 network.
 
-<img src="runs/img/hsr_route.png" width="500" alt="The routed unit, top_route_10"> <img src="runs/img/hsr_pipe_route.png" width="220" alt="The routed pipe">
+<img src="runs/img/hsr_route.png" width="500" alt="The routed unit, top_route_17"> <img src="runs/img/hsr_pipe_route.png" width="220" alt="The routed pipe">
 
-The unit after detailed route in `top_route_10` (pipes as outlines, north-pipe inputs climbing on M7, the south strip), and the routed pipe of the same run. Both are drawn by `flow/scripts/top_image.tcl` without the power grid.
+The unit at its final stage in `top_route_17` (pipes as outlines, north-pipe inputs climbing on M7 over the south pipes, the south strip), and the routed pipe of `top_route_10` (the clean-clone pipe of 9a50904 came out identical to it). Both are drawn by `flow/scripts/top_image.tcl` without the power grid.
 
 ## Status
 
-**Not signed off, no release.** The pipe passes sign-off (SIGNOFF PASS in `pipe_route_4`, `pipe_route_6`, and again in clean clones of `top_route_10` and 9a50904: setup +56.1 ps, hold +9.1 ps). The top has no SIGNOFF PASS yet; its last full sign-off (`top_route_8`) missed setup on one path and slew on 37 pins. The pipes' clock branch is now a designed structure, and `top_route_17` (2c805ce, 14 threads) took it through detailed route with no marker (56 min, 7 rounds) and through the ECO, whose route finished with no DRT-1231 stop: on the detailed route's extraction setup was +31.4 ps and hold +2.0 ps, after the ECO +30.7 ps and +7.7 ps (flow corners). Its 8 former shorts beside `u_pipe6` were cured by closing the pipes' side-edge gcells to the global router (7de268c). Open: the pipes' clk pins moved 13 to 32 ps from global route to extraction (aim 5), the north row stays 14 to 34 ps later than the south (aim 10), the ECO changed 239 nets (aim 50), and `top_route_17` had not finished its last stages and has no sign-off run. See [Runs](runs/runs.rst) and [Status history](runs/history.rst).
+**Not signed off, no release.** The pipe passes sign-off (SIGNOFF PASS in `pipe_route_4`, `pipe_route_6`, and again in clean clones of `top_route_10` and 9a50904: setup +56.1 ps, hold +9.1 ps). The top has no full sign-off run yet. `top_route_17` (7de268c to 980072a, 14 threads, one build) took the designed pipe clock branch to GDS: detailed route with no marker, an ECO route with no DRT-1231 stop, setup +28.6 ps and hold +8.1 ps on the final extraction, and `signoff run --only timing` passed slack, parasitics and corners, with electrical clean. It misses the skew across the hierarchy, 104.0 ps at SS and 107.1 ps at FF flat (limit 100): the north pipes' clk pins come 16 to 35 ps after the south ones, since the estimate on which the branch is balanced gives M6 about half the extracted resistance. Flat setup is +11.1 ps (aim +15). See [Runs](runs/runs.rst) and [Status history](runs/history.rst).
 
 ## Targets and results
 
@@ -16,9 +16,9 @@ Figures rest on the typical-only SRAM view, so slack, power and IR drop are esti
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | pipe setup +56.1 ps SS, every mode; top flat +23.6 ps SS before the ECO | `pipe_route_6`, `top_route_10` |
-| hold | 8 ps uncertainty | pipe +9.1 ps FF; top flat -3.5 ps FF before the ECO's hold repair | `pipe_route_6`, `top_route_10` |
-| skew | 100 ps across the hierarchy | 108.5 ps SS, 119.5 ps FF (`make skew`, `top_route_10`); 90.8 ps SS, 83.1 ps FF by the ECO's own measure, not yet by `make skew` (`top_route_17`) | `top_route_10`, `top_route_17` |
+| clock | 1.0 GHz at SS | pipe setup +56.1 ps SS, every mode; top flat +11.1 ps SS after the ECO | `pipe_route_6`, `top_route_17` |
+| hold | 8 ps uncertainty | pipe +9.1 ps FF; top flat +3.7 ps FF after the ECO | `pipe_route_6`, `top_route_17` |
+| skew | 100 ps across the hierarchy | 104.0 ps SS, 107.1 ps FF (top registers 68.2, pipe pins 37.1, widest pipe 45.5 at SS) | `top_route_17` |
 | cells | pipe 52,000, top 32,000 ceilings | pipe 40,375; top 26,822 placed | `pipe_route_4`, `top_route_8` |
 | macros, lanes | 64, 4 to 8 | 64, 8 | |
 | throughput | 128.5 cycles a full tile | 128.25 | bench `workload` |
@@ -35,7 +35,7 @@ Full figures for each run are in [Runs](runs/runs.rst) and `runs/signoff.csv`.
 
 Closed: RTL, model and bench at full size, passing in CI; the pipe to GDS with SIGNOFF PASS in every mode and corner; scan, reset and BIST simulations on final netlists of `top_route_8` and the top's routed netlist of `top_route_10`; content stamps for every stage at a pinned 14 threads.
 
-Open, each with its figure in `signoff/pending` and [known weaknesses](doc/weaknesses.rst): the top's sign-off; the skew across the hierarchy; the ECO route's DRT-1231; slew at the north pipes' inputs through a full run; `make signoff` end to end; the release.
+Open, with figures in [known weaknesses](doc/weaknesses.rst): the top's full sign-off; the skew across the hierarchy (104.0 ps SS, 107.1 ps FF in `top_route_17`); the flat setup margin (+11.1 ps against +15); the ECO's size (239 nets against 50); `make signoff` end to end; the release.
 
 ## Test command
 
