@@ -8,7 +8,7 @@ The unit at its final stage in `top_route_17` (pipes as outlines, north-pipe inp
 
 ## Status
 
-**Not signed off, no release.** The pipe passes sign-off (SIGNOFF PASS in `pipe_route_4`, `pipe_route_6`, and again in clean clones of `top_route_10` and 9a50904: setup +56.1 ps, hold +9.1 ps). The top has no full sign-off run yet. `top_route_17` (7de268c to 980072a, 14 threads, one build) took the designed pipe clock branch to GDS: detailed route with no marker, an ECO route with no DRT-1231 stop, setup +28.6 ps and hold +8.1 ps on the final extraction, and `signoff run --only timing` passed slack, parasitics and corners, with electrical clean. It misses the skew across the hierarchy, 104.0 ps at SS and 107.1 ps at FF flat (limit 100): the north pipes' clk pins come 16 to 35 ps after the south ones, since the estimate on which the branch is balanced gives M6 about half the extracted resistance. Flat setup is +11.1 ps (aim +15). See [Runs](runs/runs.rst) and [Status history](runs/history.rst).
+**Not signed off, no release.** The pipe passes sign-off (SIGNOFF PASS in `pipe_route_4`, `pipe_route_6`, and again in clean clones of `top_route_10` and 9a50904: setup +56.1 ps, hold +9.1 ps). The top has no full sign-off run yet. `top_route_17` (7de268c to 980072a, 14 threads, one build) took the designed pipe clock branch to GDS: detailed route with no marker, an ECO route with no DRT-1231 stop, setup +28.6 ps and hold +8.1 ps on the final extraction, and `signoff run --only timing` passed every timing check (slack, clocks, sdc, constrained, exceptions, corners, parasitics) with electrical clean. It misses the skew across the hierarchy, 104.0 ps at SS and 107.1 ps at FF flat (limit 100): the north pipes' clk pins come 16 to 35 ps after the south ones, since the estimate on which the branch is balanced gives M6 about half the extracted resistance. Flat setup is +11.1 ps (aim +15). See [Runs](runs/runs.rst) and [Status history](runs/history.rst).
 
 ## Targets and results
 
