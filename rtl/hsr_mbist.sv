@@ -196,9 +196,10 @@ module hsr_mbist #(
     end
   end
 
-  // Results are cleared only by a start and hold through a core reset, because the TCK side reads them
-  // while its copy of done may still be set. fail is written as an expression rather than an if, to let
-  // an unknown compare in a four-state simulation show up as an unknown fail bit.
+  // The failure registers have no reset, but a core reset clears busy and done, and the TDR then reads
+  // the results as 0, so a finished run must be read out before rst_n is asserted. fail is written as an
+  // expression rather than an if, to let an unknown compare in a four-state simulation show up as an
+  // unknown fail bit.
   assign first_failure = busy && !fail && collar_fail != '0;
 
   always_ff @(posedge clk) begin

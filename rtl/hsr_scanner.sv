@@ -204,23 +204,26 @@ module hsr_scanner
   end
 
   // GROUP FETCH
-  // The bitmap is read in 64-bit groups. The next nonempty group is fetched
-  // while the current one drains and loads once the work register reads
-  // empty, which keeps the 64-bit emptiness test out of the work loop at the
-  // cost of at most one idle cycle per group.
+  // The bitmap is read in 64-bit groups. The two lowest pending groups are
+  // offered every cycle, so the window below can take in two groups a cycle
+  // when each of them holds a single index.
   logic [15:0] group_nonempty;
   logic [15:0] pending;
+  logic [15:0] pending_below;
+  logic [15:0] pending_rest;
+  logic [15:0] rest_groups_below;
   logic [15:0] lowest_group;
-  logic [63:0] group_word;
-  logic [63:0] next_word;
-  logic [3:0]  next_group;
-  logic        next_valid;
+  logic [15:0] second_group;
+  logic [63:0] lowest_word;
+  logic [63:0] second_word;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] pending_below;
   logic [5:0]  lowest_code;
+  logic [5:0]  second_code;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        fetch;
-  logic        consume_next;
+  logic        lowest_valid;
+  logic        second_valid;
+  logic        take_lowest;
+  logic        take_second;
 
   for (genvar g = 0; g < 16; g++) begin : g_group
     assign group_nonempty[g] = |bitmap[64 * g +: 64];
@@ -233,77 +236,132 @@ module hsr_scanner
       assign group_column[g] = bitmap[64 * g + b];
     end
 
-    assign group_word[b] = |(lowest_group & group_column);
+    assign lowest_word[b] = |(lowest_group & group_column);
+    assign second_word[b] = |(second_group & group_column);
   end
 
-  assign pending_below = below({48'd0, pending});
-  assign lowest_group = pending & ~pending_below[15:0];
+  assign pending_below = 16'(below({48'd0, pending}));
+  assign lowest_group = pending & ~pending_below;
+  assign pending_rest = pending & pending_below;
+  assign rest_groups_below = 16'(below({48'd0, pending_rest}));
+  assign second_group = pending_rest & ~rest_groups_below;
   assign lowest_code = encode({48'd0, lowest_group});
-  assign fetch = state == EMIT && |pending && (!next_valid || consume_next);
+  assign second_code = encode({48'd0, second_group});
+  assign lowest_valid = |pending;
+  assign second_valid = |pending_rest;
 
   always_ff @(posedge clk) begin
     if (state == DRAIN) begin
       pending <= group_nonempty;
-    end else if (fetch) begin
-      pending <= pending & ~lowest_group;
-    end
-    if (fetch) begin
-      next_word <= group_word;
-      next_group <= lowest_code[3:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_valid <= 1'b0;
-    end else if (state == DRAIN) begin
-      next_valid <= 1'b0;
-    end else if (fetch) begin
-      next_valid <= 1'b1;
-    end else if (consume_next) begin
-      next_valid <= 1'b0;
+    end else if (state == EMIT) begin
+      pending <= pending & ~({16{take_lowest}} & lowest_group) & ~({16{take_second}} & second_group);
     end
   end
 
   // FIND FIRST TWO
+  // The window holds the current group word and the next one. An entry takes
+  // its two indices from the current word, or its last index and the next
+  // word's first, so only a tile's last entry can carry one index.
   logic [63:0] work;
+  logic [63:0] next_word;
   logic [3:0]  work_group;
+  logic [3:0]  next_group;
+  logic        work_valid;
+  logic        next_valid;
   logic [63:0] work_below;
   logic [63:0] work_rest;
   logic [63:0] rest_below;
+  logic [63:0] work_left;
+  logic [63:0] next_below;
+  logic [63:0] next_rest;
   logic [63:0] first;
   logic [63:0] second;
-  logic        work_nonempty;
-  logic        rest_empty;
-  logic        more_groups;
+  logic [63:0] next_first;
+  logic        work_single;
+  logic        work_double;
+  logic        next_single;
   logic [2:0]  credits;
   logic        credit_in;
   logic        send_indices;
   logic        send_end;
+  logic [1:0]  kept_count;
+  logic [63:0] kept_word;
+  logic [3:0]  kept_group;
 
   assign work_below = below(work);
   assign first = work & ~work_below;
   assign work_rest = work & work_below;
   assign rest_below = below(work_rest);
   assign second = work_rest & ~rest_below;
-  assign work_nonempty = |work;
-  assign rest_empty = ~|(work_rest & rest_below);
-  assign more_groups = next_valid || |pending;
+  assign work_left = work_rest & rest_below;
+  assign work_single = ~|work_rest;
+  assign work_double = !work_single && ~|work_left;
 
-  assign send_indices = state == EMIT && credits != 3'd0 && work_nonempty;
-  assign send_end = state == EMIT && credits != 3'd0 && !work_nonempty && !more_groups;
+  assign next_below = below(next_word);
+  assign next_first = next_word & ~next_below;
+  assign next_rest = next_word & next_below;
+  assign next_single = ~|next_rest;
+
+  assign send_indices = state == EMIT && credits != 3'd0 && work_valid;
+  assign send_end = state == EMIT && credits != 3'd0 && !work_valid && !lowest_valid;
   assign send = send_indices || send_end;
-  assign entry_last = !more_groups && (send_end || rest_empty);
-  assign consume_next = next_valid && !work_nonempty;
+  assign entry_last = !lowest_valid && (send_end || (send_indices && kept_count == 2'd0));
+
+  // WINDOW UPDATE
+  // kept_word is what stays at the head of the window after this cycle's
+  // entry. When two words stay, the second is always next_word.
+  always_comb begin
+    kept_word = work;
+    kept_group = work_group;
+    kept_count = 2'd0;
+    if (!send_indices) begin
+      kept_count = 2'(work_valid) + 2'(next_valid);
+    end else if (!work_single && !work_double) begin
+      kept_word = work_left;
+      kept_count = 2'd1 + 2'(next_valid);
+    end else if (work_double) begin
+      kept_word = next_word;
+      kept_group = next_group;
+      kept_count = 2'(next_valid);
+    end else if (next_valid && !next_single) begin
+      kept_word = next_rest;
+      kept_group = next_group;
+      kept_count = 2'd1;
+    end
+  end
+
+  assign take_lowest = kept_count != 2'd2;
+  assign take_second = kept_count == 2'd0;
 
   always_ff @(posedge clk) begin
-    if (state == DRAIN) begin
-      work <= 64'd0;
-    end else if (consume_next) begin
-      work <= next_word;
-      work_group <= next_group;
-    end else if (send_indices) begin
-      work <= work_rest & rest_below;
+    if (!rst_n) begin
+      work_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else if (state == DRAIN) begin
+      work_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else if (state == EMIT) begin
+      work_valid <= kept_count != 2'd0 || lowest_valid;
+      next_valid <= kept_count == 2'd2 || (kept_count == 2'd1 && lowest_valid) || (kept_count == 2'd0 && second_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == EMIT) begin
+      if (kept_count != 2'd0) begin
+        work <= kept_word;
+        work_group <= kept_group;
+      end else begin
+        work <= lowest_word;
+        work_group <= lowest_code[3:0];
+      end
+      if (kept_count == 2'd1) begin
+        next_word <= lowest_word;
+        next_group <= lowest_code[3:0];
+      end else if (kept_count == 2'd0) begin
+        next_word <= second_word;
+        next_group <= second_code[3:0];
+      end
     end
   end
 
@@ -312,9 +370,9 @@ module hsr_scanner
 
   always_comb begin
     entry.last = entry_last;
-    entry.count = send_indices ? (|second ? 2'd2 : 2'd1) : 2'd0;
-    entry.index1 = {work_group, encode(second)};
+    entry.count = send_indices ? (work_single && !next_valid ? 2'd1 : 2'd2) : 2'd0;
     entry.index0 = {work_group, encode(first)};
+    entry.index1 = work_single ? {next_group, encode(next_first)} : {work_group, encode(second)};
   end
 
   always_ff @(posedge clk) begin
