@@ -279,8 +279,8 @@ values suit it.
 
 A ``rst_n`` pulse in traffic loses the packets, beats and visible entries in
 flight, so setup and the fabric must be reset with the unit. It also aborts a
-BIST run, and none starts when it ends. ``trst_n`` alone leaves the ``clk``
-domain undisturbed.
+BIST run in progress and clears the results of a finished one, and no run
+starts when it ends. ``trst_n`` alone leaves the ``clk`` domain undisturbed.
 
 Test access
 -----------

@@ -530,7 +530,8 @@ pipe and again in the top. Scan, test and IJTAG ports are buffered only.
      - in
      - 1
      - Synchronous reset, active low, already synchronized and registered in
-       the top.
+       the top. ``cmd_valid`` is sampled from the first rising edge of ``clk``
+       at which ``rst_n`` is 1.
    * - ``cmd_valid``
      - in
      - 1
@@ -583,7 +584,9 @@ pipe and again in the top. Scan, test and IJTAG ports are buffered only.
    * - ``ijtag_ce``, ``ijtag_se``, ``ijtag_ue``
      - in
      - 1
-     - Capture-DR, Shift-DR and Update-DR, each qualified by ``ijtag_sel``.
+     - Each is 1 while the TAP is in its state (Capture-DR, Shift-DR,
+       Update-DR) and ``ijtag_sel`` is 1. The pipe acts on each rising edge of
+       ``tck`` in that state.
    * - ``ijtag_si``
      - in
      - 1
@@ -591,7 +594,8 @@ pipe and again in the top. Scan, test and IJTAG ports are buffered only.
    * - ``ijtag_so``
      - out
      - 1
-     - Network data out.
+     - Network data out. It changes after the rising edge of ``tck`` at which
+       the pipe acts.
 
 The pipe has one parameter, ``LANES`` (default 8, also 4), which is never
 overridden at the instance.
@@ -743,8 +747,10 @@ BYPASS captures 0.
      - 0
 
 The sticky bits are registered on ``clk`` and captured through a two-flop
-synchronizer on TCK. A bit shows in every Capture-DR at least four TCK rising
-edges after it was set. An earlier capture may or may not show it.
+synchronizer on TCK. A bit is set at most 20 ``clk`` cycles after the packet or
+R beat that causes it is taken, unless transfers ahead of it are held. It shows
+in every Capture-DR at least four TCK rising edges after it was set, and an
+earlier capture may or may not show it.
 
 IEEE 1687 network
 ~~~~~~~~~~~~~~~~~
@@ -846,34 +852,41 @@ low (edge A), and from the first at which it is high again (edge B).
        beat on the read-data channel. Pipe flops take their first values out of
        reset.
 
-If ``rst_n`` changes close to an edge, the synchronizer may see it one edge
-later, and every step above then moves by one edge.
+With ``test_mode`` at 1 every step comes two edges earlier, so the first
+transfer is at edge B + 1. If ``rst_n`` changes close to an edge, the
+synchronizer may see it one edge later, and every step above then moves by one
+edge.
 
 Packets, beats and visible entries in flight at reset are lost, so setup and
 the fabric must be reset together with the unit. The fabric's reset is the same
 signal, so no R beat of an earlier read returns after it. ``axi_arvalid`` and
 ``disp_valid`` rise only for new work. The configuration goes back to its reset
-values and the sticky bits clear. A BIST run in progress is aborted and none
-starts after the reset (section MBIST and the resets). The TAP and the 1687
-network keep their state.
+values and the sticky bits clear. A BIST run in progress is aborted, the
+results of a finished run are cleared, and no run starts after the reset
+(section MBIST and the resets). The TAP and the 1687 network keep their state.
 
 ``trst_n`` alone
 ~~~~~~~~~~~~~~~~
 
-``trst_n`` low puts the TAP in Test-Logic-Reset at once, loads IDCODE into the
-IR, closes every SIB and clears every TDR, ``start`` included. Nothing in the
-``clk`` domain changes: traffic goes on undisturbed, and the sticky bits keep
-their values. After ``trst_n`` rises the TAP stays in Test-Logic-Reset while
-``tms`` is 1 and leaves it on the first rising edge of ``tck`` with ``tms`` = 0.
+``trst_n`` low puts the TAP in Test-Logic-Reset and drives ``tdo`` to 0 at
+once, loads IDCODE into the IR, closes every SIB and clears every TDR,
+``start`` included. Nothing in the ``clk`` domain changes: traffic goes on
+undisturbed, and the sticky bits keep their values. After ``trst_n`` rises the
+TAP stays in Test-Logic-Reset while ``tms`` is 1 and leaves it on the first
+rising edge of ``tck`` with ``tms`` = 0.
 Holding ``tms`` at 1 for five rising edges of ``tck`` has the same effect as
 ``trst_n``.
 
 MBIST and the resets
 ~~~~~~~~~~~~~~~~~~~~
 
-* ``rst_n`` during a run resets the engine, so the run is aborted, and
-  ``busy`` and ``done`` read 0 afterwards. ``start`` still reads 1, and no run
-  starts when the reset ends. A new run needs ``start`` written 0 and then 1.
+* ``rst_n`` resets the engine, so a run in progress is aborted, and ``busy``,
+  ``done`` and the results read 0 afterwards, whether a run was going or had
+  finished. ``start`` still reads 1, and no run starts when the reset ends. A
+  new run needs ``start`` written 0 and then 1.
+* A ``start`` written from 0 to 1 while ``rst_n`` is low starts nothing.
+  ``busy`` and ``done`` read 0 in every Capture-DR at least four TCK rising
+  edges after its Update-DR.
 * ``trst_n`` during a run leaves the engine running. ``start`` clears, which
   starts nothing, and the run finishes normally. Its result can be read once the
   SIB is opened again.
@@ -912,9 +925,12 @@ outcome is defined unless the order is stated to be free.
        round, one entry (up to two indices) a grant. The order between pipes is
        free. A pipe's own entries keep their order.
    * - ``disp_ready`` held low while beats return
-     - Nothing is lost. ``disp_valid`` and its beat hold, the unit takes R
-       beats until its registers are full and then lowers ``axi_rready``, and
-       it goes on issuing addresses up to 16 bursts outstanding.
+     - Nothing is lost. ``disp_valid`` and its beat hold, and the unit holds
+       up to four R beats that dispatch has not taken and then lowers
+       ``axi_rready``. It goes on issuing addresses while its 16-entry tracker
+       has room. The tracker holds each burst until its last beat has left the
+       R input register, and each empty-tile beat, so fewer than 16 bursts may
+       be outstanding on the bus.
    * - A TILE_BEGIN whose tile id has ended but is still being fetched
      - The TILE_BEGIN is accepted and waits in the distributor until the
        earlier pass's end beat has entered the dispatch register. The stream

@@ -274,11 +274,12 @@ left in the macro, and its write lands after the old tile's.
 Tiles, scan and throughput
 --------------------------
 
-In the step unit a PRIM that covers k segments takes exactly k cycles (one if
-k = 0), consecutive PRIMs have no bubble, and TILE_BEGIN and TILE_END take one
-cycle each. A tile of n full-tile primitives therefore takes 128n + t cycles in
-the step unit, where the per-tile overhead t is 2 cycles when the pipe's FIFO
-holds the next commands and a tag bank is free. The interfaces allow t up to 4.
+In the step unit a PRIM that covers k segments takes exactly k cycles at 8
+lanes and 2k cycles at 4 lanes, and one cycle if k = 0. Consecutive PRIMs have
+no bubble, and TILE_BEGIN and TILE_END take one cycle each. At 8 lanes a tile
+of n full-tile primitives therefore takes 128n + t cycles in the step unit,
+where the per-tile overhead t is 2 cycles when the pipe's FIFO holds the next
+commands and a tag bank is free. The interfaces allow t up to 4.
 
 The TILE_END passes down the depth path behind the tile's last segment. Two
 edges after it reaches the winner stage the scanner starts on the bank. It reads
@@ -306,11 +307,11 @@ Fetch bandwidth
 
 Each visible index costs one AXI burst of B = stride / 32 beats. With at most 16
 bursts outstanding and a read latency of L cycles from the address to the first
-beat, the fetcher sustains min(1, 16 x B / (L + B)) beats a clock. In the
+beat, the fetcher sustains min(1, 16 x B / (L + B + 2)) beats a clock. In the
 workload (stride 256 bytes, so B = 8) every pipe sends its 8 visible primitives
 once a tile, which is 512 beats every 1,026 cycles for the whole unit, half the
-R channel. That holds up to a latency of about 250 cycles. At a stride of 32
-bytes the fetcher keeps up with one beat a clock only while L is at most 15
+R channel. That holds up to a latency of about 245 cycles. At a stride of 32
+bytes the fetcher keeps up with one beat a clock only while L is at most 13
 cycles.
 
 Memories
@@ -538,9 +539,10 @@ That is 1,792 operations. A run ends 1,795 ``clk`` cycles after the engine takes
 its start, when the last read has been compared. The collars compare the read
 data in the cycle it arrives and register only the result. The engine keeps the
 first failure (the lowest failing macro number in that cycle, and its address)
-and reports busy, done and fail. Results are cleared only by a start, so they
-hold through a core reset. The pipe's TDR sits behind its segment-insertion bit
-on TCK. The TAP access sequences are in *HSR unit TAP access sequences*.
+and reports busy, done and fail. Results are cleared by a start and by
+``rst_n``, so they must be read before a core reset. The pipe's TDR sits behind
+its segment-insertion bit on TCK. The TAP access sequences are in *HSR unit
+TAP access sequences*.
 
 Floorplan
 ---------
