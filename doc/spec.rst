@@ -284,10 +284,11 @@ commands and a tag bank is free. The interfaces allow t up to 4.
 The TILE_END passes down the depth path behind the tile's last segment. Two
 edges after it reaches the winner stage the scanner starts on the bank. It reads
 the bank for 128 cycles, waits 3 cycles for the last tags, sends the v visible
-indices in ceil(v / 2) entries after a 2-cycle start, and frees the bank in one
-more cycle. The bank is therefore busy for about 136 + ceil(v / 2) cycles after
-the tile's last write, or 135 for an empty tile, when the visible-list credits
-do not run out. The next tile tests on the other bank meanwhile, so the scan
+indices in ceil(v / 2) entries on consecutive cycles after a 1-cycle start,
+and frees the bank in one more cycle. Every entry but the tile's last carries
+two indices, also across the scanner's 64-index groups. The bank is therefore
+busy for about 135 + ceil(v / 2) cycles after the tile's last write, the same
+135 for an empty tile, when the visible-list credits do not run out. The next tile tests on the other bank meanwhile, so the scan
 costs nothing as long as every tile lasts longer than the scan of the tile
 before it. A tile of one full-tile primitive does not (R4 of the design
 review), so the workload uses tiles of at least 8.
