@@ -164,6 +164,45 @@ module hsr_tb;
     .outstanding_peak (outstanding_peak)
   );
 
+  // SINGLE PIPE
+  // The merge returns a pipe's visible-list credits through registers, so a pipe of the unit can pause
+  // for credits. This extra pipe gets each credit back in the cycle its entry shows, and its lists
+  // must then go out at two indices a clock.
+  localparam int CMD_BITS = 282;
+  localparam int VIS_BITS = 23;
+
+  logic                single_cmd_valid = 1'b0;
+  logic [CMD_BITS-1:0] single_cmd_data = '0;
+  logic                single_cmd_credit;
+  logic                single_vis_valid;
+  logic [VIS_BITS-1:0] single_vis_data;
+  logic                single_vis_credit = 1'b0;
+  logic [3:0]          single_scan_out;
+  logic                single_ijtag_so;
+
+  hsr_pipe single_pipe (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cmd_valid     (single_cmd_valid),
+    .cmd_data      (single_cmd_data),
+    .cmd_credit    (single_cmd_credit),
+    .vis_valid     (single_vis_valid),
+    .vis_data      (single_vis_data),
+    .vis_credit    (single_vis_credit),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (4'b0000),
+    .scan_out      (single_scan_out),
+    .tck           (tck),
+    .ijtag_reset_n (trst_n),
+    .ijtag_sel     (1'b0),
+    .ijtag_ce      (1'b0),
+    .ijtag_se      (1'b0),
+    .ijtag_ue      (1'b0),
+    .ijtag_si      (1'b0),
+    .ijtag_so      (single_ijtag_so)
+  );
+
   // Clock edges fall on whole multiples of the period, so figures print in whole ns.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -535,6 +574,182 @@ module hsr_tb;
     if (draining[position].finished())
       draining.delete(position);
   endfunction
+
+  // SINGLE PIPE DRIVER AND LIST CHECK
+  class pair_tile;
+    string  name;
+    int     visible [$];
+    int     entries_seen = 0;
+    longint first_cycle = 0;
+    longint last_cycle = 0;
+    bit     mismatch_reported = 0;
+
+    function new(string tile_name);
+      name = tile_name;
+    endfunction
+
+    function int entries_expected();
+      return visible.size() == 0 ? 1 : (visible.size() + 1) / 2;
+    endfunction
+  endclass
+
+  logic [CMD_BITS-1:0] single_commands [$];
+  pair_tile            single_tiles [$];
+  int                  single_cmd_credits = 4;
+  longint              single_cycle = 0;
+  int                  single_entries_checked = 0;
+
+  // Command credits and entry check
+  always begin
+    @(negedge clk);
+    single_cycle++;
+    single_cmd_valid = 0;
+    single_vis_credit = 0;
+    if (!rst_n) begin
+      single_cmd_credits = 4;
+    end else begin
+      if (single_cmd_credit === 1'b1)
+        single_cmd_credits++;
+      if (single_vis_valid === 1'b1) begin
+        single_vis_credit = 1;
+        check_single_entry();
+      end
+      if (single_commands.size() > 0 && single_cmd_credits > 0) begin
+        single_cmd_valid = 1;
+        single_cmd_data = single_commands.pop_front();
+        single_cmd_credits--;
+      end
+    end
+  end
+
+  function automatic void check_single_entry();
+    pair_tile tile;
+    int       entry;
+    int       index0;
+    int       index1;
+    int       count;
+    bit       last;
+    int       expected_index0;
+    int       expected_index1;
+    int       expected_count;
+    bit       expected_last;
+    longint   span;
+    index0 = int'(single_vis_data[9:0]);
+    index1 = int'(single_vis_data[19:10]);
+    count = int'(single_vis_data[21:20]);
+    last = single_vis_data[22];
+    single_entries_checked++;
+    if (single_tiles.size() == 0) begin
+      report_error($sformatf("single pipe: entry with no tile expected (index0 %0d index1 %0d count %0d last %b)",
+                             index0, index1, count, last));
+      return;
+    end
+    tile = single_tiles[0];
+    entry = tile.entries_seen;
+    tile.entries_seen++;
+    if (entry == 0)
+      tile.first_cycle = single_cycle;
+    tile.last_cycle = single_cycle;
+
+    // Entry against the model's list
+    if (entry < tile.entries_expected()) begin
+      expected_count = tile.visible.size() - 2 * entry > 2 ? 2 : tile.visible.size() - 2 * entry;
+      expected_index0 = expected_count > 0 ? tile.visible[2 * entry] : 0;
+      expected_index1 = expected_count > 1 ? tile.visible[2 * entry + 1] : 0;
+      expected_last = entry == tile.entries_expected() - 1;
+      if (!tile.mismatch_reported && (count != expected_count || last != expected_last
+                                      || (count > 0 && index0 != expected_index0)
+                                      || (count > 1 && index1 != expected_index1))) begin
+        report_error($sformatf("scan pairs %s: entry %0d is index0 %0d index1 %0d count %0d last %b, expected index0 %0d index1 %0d count %0d last %b",
+                               tile.name, entry, index0, index1, count, last, expected_index0, expected_index1,
+                               expected_count, expected_last));
+        tile.mismatch_reported = 1;
+      end
+    end else if (!tile.mismatch_reported) begin
+      report_error($sformatf("scan pairs %s: entry %0d (index0 %0d count %0d last %b) beyond the %0d expected",
+                             tile.name, entry, index0, count, last, tile.entries_expected()));
+      tile.mismatch_reported = 1;
+    end
+
+    // Tile end
+    if (last) begin
+      void'(single_tiles.pop_front());
+      span = tile.last_cycle - tile.first_cycle + 1;
+      if (tile.entries_seen != tile.entries_expected() || span != tile.entries_expected())
+        report_error($sformatf("scan pairs %s: sent %0d entries in %0d cycles, expected %0d in %0d", tile.name,
+                               tile.entries_seen, span, tile.entries_expected(), tile.entries_expected()));
+      else
+        $display("scan pairs %s: %0d in %0d cycles", tile.name, tile.entries_seen, span);
+    end
+  endfunction
+
+  function automatic logic [CMD_BITS-1:0] prim_command(prim_t p, int index, int cmp_func);
+    /* verilator no_inline_task */
+    packet_t packet;
+    packet = pack_prim('0, 0, p);
+    return {packet[284:18], 3'(cmp_func), 10'(index), 2'(KIND_PRIM)};
+  endfunction
+
+  function automatic string index_list(int indices [$]);
+    /* verilator no_inline_task */
+    string text;
+    text = "";
+    foreach (indices[i])
+      text = {text, i == 0 ? "" : ", ", $sformatf("%0d", indices[i])};
+    return {"{", text, "}"};
+  endfunction
+
+  // PRIM i of the tile covers pixel i alone (x = i mod 32, y = i / 32) if i is listed, else it has an
+  // empty box. Depth 5 under LESS beats the clear depth of 1000.
+  task automatic single_tile(string name, int visible [$], int prims);
+    pair_tile            tile;
+    tile_model           picture;
+    bit                  listed [MAX_PRIMS];
+    prim_t               p;
+    logic [CMD_BITS-1:0] command;
+    tile = new(name);
+    picture = new(32'd1000);
+    foreach (listed[i])
+      listed[i] = 0;
+    foreach (visible[i])
+      listed[visible[i]] = 1;
+
+    command = '0;
+    command[33:2] = 32'd1000;
+    command[1:0] = 2'(KIND_TILE_BEGIN);
+    single_commands.push_back(command);
+    for (int i = 0; i < prims; i++) begin
+      if (listed[i])
+        p = prim_pixel(i % 32, i / 32, 64'd5, 1);
+      else
+        p = prim_box(1, 0, 0, 3, 64'd5, 0, 0, 1);
+      void'(picture.draw(p, i, CMP_LESS));
+      single_commands.push_back(prim_command(p, i, CMP_LESS));
+    end
+    command = '0;
+    command[1:0] = 2'(KIND_TILE_END);
+    single_commands.push_back(command);
+
+    picture.visible(tile.visible);
+    if (tile.visible.size() != visible.size())
+      report_error($sformatf("scan pairs %s stimulus: the model sees %0d visible indices, %0d were meant", name,
+                             tile.visible.size(), visible.size()));
+    single_tiles.push_back(tile);
+  endtask
+
+  task automatic wait_single_drained(string where, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (single_commands.size() > 0 || single_tiles.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        report_error($sformatf("%s: single pipe not drained after %0d cycles: %0d commands queued, %0d tiles expected",
+                               where, limit, single_commands.size(), single_tiles.size()));
+        return;
+      end
+    end
+  endtask
 
   // STIMULUS
   task automatic push(packet_t data);
@@ -1058,7 +1273,8 @@ module hsr_tb;
     $display("stream: %0d prims accepted, %0d drawn, %0d tiles, %0d visible, %0d reads, %0d beats (%0d empty)",
              prims_accepted, prims_drawn, tiles_ended, visible_total, ars_checked, beats_checked, empty_beats);
     $display("AXI: peak %0d bursts outstanding", outstanding_peak);
-    if (error_count == 0 && ars_checked + beats_checked > 0) begin
+    $display("single pipe: %0d visible-list entries checked", single_entries_checked);
+    if (error_count == 0 && ars_checked + beats_checked + single_entries_checked > 0) begin
       $display("BENCH PASS");
     end else begin
       if (error_count == 0)
@@ -1983,6 +2199,11 @@ module hsr_tb;
   task automatic test_tiles();
     int lengths [6] = '{1, 3, 40, 0, 17, 90};
 
+    // Scanner pairs on the single pipe, alongside
+    fork
+      scan_pairs();
+    join_none
+
     // Unequal tile lengths
     stim_config.stride_code = 2;
     stim_config.param_base = 40'h00_C000_0000;
@@ -2037,6 +2258,7 @@ module hsr_tb;
       every_index_code(rotation);
     wait_drained("every index code");
     last_flag_gaps();
+    wait_single_drained("tiles");
     end_of_test();
   endtask
 
@@ -2094,6 +2316,40 @@ module hsr_tb;
     wait_drained("last flag after a gap");
   endtask
 
+  // Visible sets across the 64-index groups of the scanner's bitmap. Every entry but a tile's last
+  // carries two indices, and the entries of a tile go out on consecutive cycles.
+  task automatic scan_pairs();
+    int visible [$];
+    visible = {63, 64};
+    single_tile(index_list(visible), visible, 65);
+    visible.delete();
+    for (int g = 0; g < 16; g++)
+      visible.push_back(64 * g + 1);
+    single_tile("one index a group", visible, 962);
+    visible = {127, 128, 191, 192};
+    single_tile(index_list(visible), visible, 193);
+    visible = {1, 63, 64, 65, 127, 128};
+    single_tile(index_list(visible), visible, 129);
+    visible = {5, 70, 135, 200, 265, 330};
+    single_tile(index_list(visible), visible, 331);
+    visible.delete();
+    for (int i = 0; i < MAX_PRIMS; i += 3)
+      visible.push_back(i);
+    single_tile("every third index", visible, MAX_PRIMS);
+    visible.delete();
+    for (int i = 0; i < MAX_PRIMS; i++)
+      visible.push_back(i);
+    single_tile("every index", visible, MAX_PRIMS);
+    visible.delete();
+    single_tile("empty", visible, 0);
+    wait_single_drained("scan pairs");
+  endtask
+
+  task automatic test_scan_pairs();
+    scan_pairs();
+    finish_run();
+  endtask
+
   // MAIN
   bit bench_ready = 0;
 
@@ -2124,7 +2380,7 @@ module hsr_tb;
 
     bench_ready = 1;
     if (!(test_name inside {"smoke", "workload", "random", "retest", "backpressure", "reset", "tap", "mbist",
-                            "mbist_fail", "limits", "tiles"})) begin
+                            "mbist_fail", "limits", "tiles", "scan_pairs"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2195,6 +2451,12 @@ module hsr_tb;
     wait (bench_ready);
     if (test_name == "tiles")
       test_tiles();
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "scan_pairs")
+      test_scan_pairs();
   end
 
 endmodule
