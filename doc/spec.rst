@@ -982,10 +982,13 @@ down to about 79% of the full-overdraw figure, and a passing 2.4% would become
 Verification
 ------------
 
-The self-checking testbench ``hsr_tb`` drives the unit at its ports only and
+The self-checking testbench ``hsr_tb`` drives the unit at its ports and
 checks every beat and field against a reference model written from *HSR unit
 interfaces*. The pipe is tested where it stands (``dut.u_pipe0``, all eight
-copies checked).
+copies checked). The bench also holds one pipe of its own (``single_pipe``),
+which it drives directly and whose visible-list credits it returns in the cycle
+of each entry, because in the unit the merge's credit round trip of about 7
+cycles against 4 credits pauses a pipe's list.
 
 .. list-table:: Bench runs (``+test=`` names)
    :header-rows: 1
@@ -1020,7 +1023,12 @@ copies checked).
        boundary, unaligned base, unknown tile id, TILE_BEGIN for a live tile.
    * - ``tiles``
      - Tiles of unequal length, a reused tile id, a short tile after a long one
-       with 100 cycles of read latency.
+       with 100 cycles of read latency, and ``scan_pairs`` alongside.
+   * - ``scan_pairs``
+     - On ``single_pipe``: visible sets across the 64-index groups ({63, 64},
+       one index in each group, every index, an empty tile and others), each in
+       ceil(v / 2) entries on consecutive cycles with two indices in every
+       entry but the last.
 
 The project's own scripts add a scan shift simulation through every chain of
 the final netlist, a four-state reset simulation in Icarus, flat timing of both
