@@ -65,6 +65,10 @@ module hsr_scanner
     return result;
   endfunction
 
+  function automatic logic [15:0] lowest16(input logic [15:0] groups);
+    return groups & ~16'(below({48'd0, groups}));
+  endfunction
+
   state_t     state;
   logic       scan_bank;
   logic [1:0] bank_ready;
@@ -206,14 +210,17 @@ module hsr_scanner
   // GROUP FETCH
   // The bitmap is read in 64-bit groups. The two lowest pending groups are
   // offered every cycle, so the window below can take in two groups a cycle
-  // when each of them holds a single index.
+  // when each of them holds a single index. They are kept as registered
+  // one-hot selects, and the third and fourth lowest are found a cycle ahead,
+  // to keep the search through pending out of the path into the window.
   logic [15:0] group_nonempty;
+  logic [15:0] first_nonempty;
   logic [15:0] pending;
-  logic [15:0] pending_below;
-  logic [15:0] pending_rest;
-  logic [15:0] rest_groups_below;
+  logic [15:0] remaining;
   logic [15:0] lowest_group;
   logic [15:0] second_group;
+  logic [15:0] third_group;
+  logic [15:0] fourth_group;
   logic [63:0] lowest_word;
   logic [63:0] second_word;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -240,21 +247,29 @@ module hsr_scanner
     assign second_word[b] = |(second_group & group_column);
   end
 
-  assign pending_below = 16'(below({48'd0, pending}));
-  assign lowest_group = pending & ~pending_below;
-  assign pending_rest = pending & pending_below;
-  assign rest_groups_below = 16'(below({48'd0, pending_rest}));
-  assign second_group = pending_rest & ~rest_groups_below;
+  assign first_nonempty = lowest16(group_nonempty);
+  assign remaining = pending & ~lowest_group & ~second_group;
+  assign third_group = lowest16(remaining);
+  assign fourth_group = lowest16(remaining & ~third_group);
   assign lowest_code = encode({48'd0, lowest_group});
   assign second_code = encode({48'd0, second_group});
-  assign lowest_valid = |pending;
-  assign second_valid = |pending_rest;
+  assign lowest_valid = |lowest_group;
+  assign second_valid = |second_group;
 
   always_ff @(posedge clk) begin
     if (state == DRAIN) begin
       pending <= group_nonempty;
+      lowest_group <= first_nonempty;
+      second_group <= lowest16(group_nonempty & ~first_nonempty);
     end else if (state == EMIT) begin
       pending <= pending & ~({16{take_lowest}} & lowest_group) & ~({16{take_second}} & second_group);
+      if (take_second) begin
+        lowest_group <= third_group;
+        second_group <= fourth_group;
+      end else if (take_lowest) begin
+        lowest_group <= second_group;
+        second_group <= third_group;
+      end
     end
   end
 
