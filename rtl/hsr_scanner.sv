@@ -54,6 +54,20 @@ module hsr_scanner
     return result;
   endfunction
 
+  // Per bit, whether at least one and at least two bits are set strictly
+  // below it, as {two, one}.
+  function automatic logic [127:0] count_below(input logic [63:0] word);
+    logic [63:0] one;
+    logic [63:0] two;
+    one = word << 1;
+    two = '0;
+    for (int s = 1; s < 64; s = s * 2) begin
+      two = two | (two << s) | (one & (one << s));
+      one = one | (one << s);
+    end
+    return {two, one};
+  endfunction
+
   function automatic logic [5:0] encode(input logic [63:0] onehot);
     logic [5:0] result;
     result = 6'd0;
@@ -283,9 +297,8 @@ module hsr_scanner
   logic [3:0]  next_group;
   logic        work_valid;
   logic        next_valid;
-  logic [63:0] work_below;
-  logic [63:0] work_rest;
-  logic [63:0] rest_below;
+  logic [63:0] one_below;
+  logic [63:0] two_below;
   logic [63:0] work_left;
   logic [63:0] next_below;
   logic [63:0] next_rest;
@@ -303,13 +316,13 @@ module hsr_scanner
   logic [63:0] kept_word;
   logic [3:0]  kept_group;
 
-  assign work_below = below(work);
-  assign first = work & ~work_below;
-  assign work_rest = work & work_below;
-  assign rest_below = below(work_rest);
-  assign second = work_rest & ~rest_below;
-  assign work_left = work_rest & rest_below;
-  assign work_single = ~|work_rest;
+  // One prefix of two-bit saturating counts gives the first, second and
+  // remaining bits at once, instead of a second prefix over the rest.
+  assign {two_below, one_below} = count_below(work);
+  assign first = work & ~one_below;
+  assign second = work & one_below & ~two_below;
+  assign work_left = work & two_below;
+  assign work_single = !two_below[63] && !(one_below[63] && work[63]);
   assign work_double = !work_single && ~|work_left;
 
   assign next_below = below(next_word);
