@@ -54,18 +54,23 @@ module hsr_scanner
     return result;
   endfunction
 
-  // Per bit, whether at least one and at least two bits are set strictly
-  // below it, as {two, one}.
-  function automatic logic [127:0] count_below(input logic [63:0] word);
+  // Whether a word holds at least two and at least three set bits, as
+  // {three, two}, by a tree of saturating counts.
+  function automatic logic [1:0] count_class(input logic [63:0] word);
     logic [63:0] one;
     logic [63:0] two;
-    one = word << 1;
+    logic [63:0] three;
+    one = word;
     two = '0;
-    for (int s = 1; s < 64; s = s * 2) begin
-      two = two | (two << s) | (one & (one << s));
-      one = one | (one << s);
+    three = '0;
+    for (int width = 64; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        three[i] = three[2 * i] | three[2 * i + 1] | (two[2 * i] & one[2 * i + 1]) | (one[2 * i] & two[2 * i + 1]);
+        two[i] = two[2 * i] | two[2 * i + 1] | (one[2 * i] & one[2 * i + 1]);
+        one[i] = one[2 * i] | one[2 * i + 1];
+      end
     end
-    return {two, one};
+    return {three[0], two[0]};
   endfunction
 
   function automatic logic [5:0] encode(input logic [63:0] onehot);
@@ -297,16 +302,20 @@ module hsr_scanner
   logic [3:0]  next_group;
   logic        work_valid;
   logic        next_valid;
-  logic [63:0] one_below;
-  logic [63:0] two_below;
+  logic [63:0] work_below;
+  logic [63:0] work_rest;
+  logic [63:0] rest_below;
   logic [63:0] work_left;
   logic [63:0] next_below;
   logic [63:0] next_rest;
   logic [63:0] first;
   logic [63:0] second;
   logic [63:0] next_first;
+  logic        work_two;
+  logic        work_many;
   logic        work_single;
   logic        work_double;
+  logic        next_two;
   logic        next_single;
   logic [2:0]  credits;
   logic        credit_in;
@@ -316,19 +325,24 @@ module hsr_scanner
   logic [63:0] kept_word;
   logic [3:0]  kept_group;
 
-  // One prefix of two-bit saturating counts gives the first, second and
-  // remaining bits at once, instead of a second prefix over the rest.
-  assign {two_below, one_below} = count_below(work);
-  assign first = work & ~one_below;
-  assign second = work & one_below & ~two_below;
-  assign work_left = work & two_below;
-  assign work_single = !two_below[63] && !(one_below[63] && work[63]);
-  assign work_double = !work_single && ~|work_left;
+  assign work_below = below(work);
+  assign first = work & ~work_below;
+  assign work_rest = work & work_below;
+  assign rest_below = below(work_rest);
+  assign second = work_rest & ~rest_below;
+  assign work_left = work_rest & rest_below;
+
+  // The choice of what the window keeps reads each word's class from a tree
+  // of saturating counts, which settles sooner than the prefixes.
+  assign {work_many, work_two} = count_class(work);
+  assign next_two = count_class(next_word)[0];
+  assign work_single = !work_two;
+  assign work_double = work_two && !work_many;
 
   assign next_below = below(next_word);
   assign next_first = next_word & ~next_below;
   assign next_rest = next_word & next_below;
-  assign next_single = ~|next_rest;
+  assign next_single = !next_two;
 
   assign send_indices = state == EMIT && credits != 3'd0 && work_valid;
   assign send_end = state == EMIT && credits != 3'd0 && !work_valid && !lowest_valid;
