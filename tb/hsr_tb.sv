@@ -678,7 +678,7 @@ module hsr_tb;
       if (tile.entries_seen != tile.entries_expected() || span != tile.entries_expected())
         report_error($sformatf("scan pairs %s: sent %0d entries in %0d cycles, expected %0d in %0d", tile.name,
                                tile.entries_seen, span, tile.entries_expected(), tile.entries_expected()));
-      else
+      else if (!tile.mismatch_reported)
         $display("scan pairs %s: %0d in %0d cycles", tile.name, tile.entries_seen, span);
     end
   endfunction
@@ -2332,6 +2332,26 @@ module hsr_tb;
     single_tile(index_list(visible), visible, 129);
     visible = {5, 70, 135, 200, 265, 330};
     single_tile(index_list(visible), visible, 331);
+
+    // Lone index, then close neighbours
+    // The current group's last index pairs with the next group's first. The next group's other
+    // indices lie in the same half or quarter as that first one, so only the lower levels of the
+    // scanner's count show that the group holds more than one index.
+    visible = {63, 64, 65};
+    single_tile(index_list(visible), visible, 66);
+    visible = {1, 64, 65, 66};
+    single_tile(index_list(visible), visible, 67);
+    visible = {127, 128, 129, 130, 131};
+    single_tile(index_list(visible), visible, 132);
+    visible = {0, 1, 2, 64, 65};
+    single_tile(index_list(visible), visible, 66);
+    visible = {63, 100, 101};
+    single_tile(index_list(visible), visible, 102);
+    visible = {0, 126, 127};
+    single_tile(index_list(visible), visible, 128);
+    visible = {63, 64, 65, 200};
+    single_tile(index_list(visible), visible, 201);
+
     visible.delete();
     for (int i = 0; i < MAX_PRIMS; i += 3)
       visible.push_back(i);
