@@ -1026,9 +1026,10 @@ cycles against 4 credits pauses a pipe's list.
        with 100 cycles of read latency, and ``scan_pairs`` alongside.
    * - ``scan_pairs``
      - On ``single_pipe``: visible sets across the 64-index groups ({63, 64},
-       one index in each group, every index, an empty tile and others), each in
-       ceil(v / 2) entries on consecutive cycles with two indices in every
-       entry but the last.
+       one index in each group, a lone index before a group whose indices sit
+       side by side such as {63, 64, 65}, every index, an empty tile and
+       others), each in ceil(v / 2) entries on consecutive cycles with two
+       indices in every entry but the last.
 
 The project's own scripts add a scan shift simulation through every chain of
 the final netlist, a four-state reset simulation in Icarus, flat timing of both
