@@ -1023,13 +1023,20 @@ cycles against 4 credits pauses a pipe's list.
        boundary, unaligned base, unknown tile id, TILE_BEGIN for a live tile.
    * - ``tiles``
      - Tiles of unequal length, a reused tile id, a short tile after a long one
-       with 100 cycles of read latency, and ``scan_pairs`` alongside.
+       with 100 cycles of read latency, ``scan_groups``, and ``scan_pairs``
+       alongside.
    * - ``scan_pairs``
      - On ``single_pipe``: visible sets across the 64-index groups ({63, 64},
        one index in each group, a lone index before a group whose indices sit
        side by side such as {63, 64, 65}, every index, an empty tile and
        others), each in ceil(v / 2) entries on consecutive cycles with two
        indices in every entry but the last.
+   * - ``scan_groups``
+     - On the unit, in rounds of eight live tiles that give every pipe every
+       set. Sparse sets hold one index in each group (offset 1 or 63 in all 16
+       groups, varying offsets, every other group). Clustered sets lie across
+       a group boundary ({63, 64, 65}, {1, 64, 65, 66}, {63, 100, 101},
+       {0, 1, 2, 64, 65} and {127, 128, 191, 192}).
 
 The project's own scripts add a scan shift simulation through every chain of
 the final netlist, a four-state reset simulation in Icarus, flat timing of both

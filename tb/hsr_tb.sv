@@ -2258,6 +2258,7 @@ module hsr_tb;
       every_index_code(rotation);
     wait_drained("every index code");
     last_flag_gaps();
+    scan_groups();
     wait_single_drained("tiles");
     end_of_test();
   endtask
@@ -2316,6 +2317,75 @@ module hsr_tb;
     wait_drained("last flag after a gap");
   endtask
 
+  // Sparse and clustered visible sets across the scanner's 64-index groups, on every pipe of the unit.
+  // The eight tiles of a round are live together and take one pipe each. Because every round starts
+  // drained, the distributor deals them out in the same rotation, and the sets rotate over the slots.
+  task automatic scan_groups();
+    localparam int SETS = 9;
+    int visible [SETS][$];
+    int length [PIPES];
+    int listed [PIPES][$];
+    int longest;
+    int meant;
+    int seen;
+    int tile;
+
+    // Clustered sets
+    visible[0] = {63, 64, 65};
+    visible[1] = {1, 64, 65, 66};
+    visible[2] = {63, 100, 101};
+    visible[3] = {0, 1, 2, 64, 65};
+    visible[4] = {127, 128, 191, 192};
+
+    // One index a group
+    for (int g = 0; g < 16; g++) begin
+      visible[5].push_back(64 * g + 1);
+      visible[6].push_back(64 * g + 63);
+    end
+    for (int g = 0; g < 6; g++)
+      visible[7].push_back(64 * g + (13 * g) % 64);
+    for (int g = 0; g < 8; g += 2)
+      visible[8].push_back(64 * g + 32);
+
+    stim_config.stride_code = 0;
+    stim_config.param_base = 40'h00_F200_0000;
+    stim_config.cmp_func = CMP_LESS;
+    stim_config.clear_depth = 32'hFFFF_FFFF;
+    send_config();
+    for (int round = 0; round < SETS; round++) begin
+      meant = 0;
+      longest = 0;
+      for (int t = 0; t < PIPES; t++) begin
+        listed[t] = visible[(round + t) % SETS];
+        length[t] = listed[t][listed[t].size() - 1] + 1;
+        meant += listed[t].size();
+        if (length[t] > longest)
+          longest = length[t];
+        send_begin(16'h2500 + round * PIPES + t, 200000 + (round * PIPES + t) * 1024);
+      end
+
+      // Listed indices cover one pixel each, the rest have an empty box
+      for (int i = 0; i < longest; i++)
+        for (int t = 0; t < PIPES; t++) begin
+          if (i >= length[t])
+            continue;
+          tile = 16'h2500 + round * PIPES + t;
+          if (i inside {listed[t]})
+            send_prim(tile, prim_pixel(i % 32, i / 32, 64'h1000 + i, i % 32));
+          else
+            send_prim(tile, prim_box(1, 0, 0, 3, 64'h1000, 0, 0, 1));
+          if (i == length[t] - 1)
+            send_end(tile);
+        end
+
+      seen = visible_total;
+      wait_drained($sformatf("scan groups, round %0d", round));
+      if (visible_total - seen != meant)
+        report_error($sformatf("scan groups stimulus, round %0d: the model sees %0d visible indices, %0d were meant",
+                               round, visible_total - seen, meant));
+    end
+  endtask
+
   // Visible sets across the 64-index groups of the scanner's bitmap. Every entry but a tile's last
   // carries two indices, and the entries of a tile go out on consecutive cycles.
   task automatic scan_pairs();
@@ -2370,6 +2440,11 @@ module hsr_tb;
     finish_run();
   endtask
 
+  task automatic test_scan_groups();
+    scan_groups();
+    end_of_test();
+  endtask
+
   // MAIN
   bit bench_ready = 0;
 
@@ -2400,7 +2475,7 @@ module hsr_tb;
 
     bench_ready = 1;
     if (!(test_name inside {"smoke", "workload", "random", "retest", "backpressure", "reset", "tap", "mbist",
-                            "mbist_fail", "limits", "tiles", "scan_pairs"})) begin
+                            "mbist_fail", "limits", "tiles", "scan_pairs", "scan_groups"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2477,6 +2552,12 @@ module hsr_tb;
     wait (bench_ready);
     if (test_name == "scan_pairs")
       test_scan_pairs();
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "scan_groups")
+      test_scan_groups();
   end
 
 endmodule
