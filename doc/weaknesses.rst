@@ -72,6 +72,10 @@ Tests and function:
   tag macro and of a depth macro, the scanner's read address reset value, and
   the march ending one cycle early. They look unobservable at the ports, or
   finer than the TAP can resolve, but are not proved so.
+* A fifth survivor lets the scanner's next-word registers load outside the
+  EMIT state. Their valid flags are clear in every other state, so nothing
+  reads what they load, and no test can catch it. This rests on reading the
+  RTL, and the sign-off command did not prove it equivalent.
 * One branch in the fetcher (``else if (slot_valid != 3'd0)`` falling
   through) is reached by no input, and no exclusion can name it without hiding
   its covered sibling.
