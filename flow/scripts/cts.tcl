@@ -175,6 +175,42 @@ dict for {macro pins} $macro_pins {
 }
 detailed_placement
 
+# ROOT CHAINS APART
+# From each load of clk down to the first net with more than one load, the
+# tree is a chain of BUFx24. The register tree's root buffer and its first
+# branch buffer stood on one spot of one strap and together dropped 0.53% of
+# VDD (pipe_route_8), so each buffer of a chain is moved up its column by
+# root_spread_rows rows from the one before.
+proc single_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+set root_spread_rows 8
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    set step 0
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+        if {$step} {
+            lassign [$inst getLocation] x y
+            $inst setLocation $x [expr {$y + $step * $root_spread_rows * $row_height}]
+        }
+        incr step
+        set load [single_load [[$inst findITerm Y] getNet]]
+        if {$load eq ""} {
+            break
+        }
+        set inst [$load getInst]
+    }
+}
+detailed_placement
+
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the registers' mean clock arrival, which needs
 # the tree and its parasitics before the SDC is read again.
