@@ -766,11 +766,11 @@ one the scanner and its bitmap. The band under the macros (about 40 um) holds
 the command port and FIFO, the step unit, the MBIST engine, SIB and TDR.
 Macros are placed only R0 or MY, on the placement grid.
 
-Each column has a keep-out 4.32 um wide on its pin side and 1.08 um along its
+Each column has a keep-out 3.888 um wide on its pin side and 1.08 um along its
 south end. Global placement keeps logic out of it, and it is released before
 hold repair. The macros need 50 ps of hold at every corner, and about five
 buffers for each of a macro's 144 inputs (about 60 um2 at 60% density along a
-33.6 um pin face) fit in 4.32 um.
+33.6 um pin face) fit in 3.888 um.
 
 Pins
 ~~~~

@@ -26,9 +26,12 @@ set scan_flop_master SDFHx1_ASAP7_75t_L
 set target_utilization 54.0
 
 # Each macro has 144 inputs. Five BUFx2 (0.073 um2) per input at half density
-# take 3.1 um along its 33.6 um pin edge, and 4.32 um leaves room for the 210
-# pin escapes. Four rows under each column keep logic off the lowest pins.
-set halo_pin 4.32
+# take 3.1 um along its 33.6 um pin edge, and 3.888 um leaves room for the 210
+# pin escapes. The keep-out was 4.32 um until the scanner's second group fetch
+# took the cells to 56.35% of the free rows at global placement, and 8 sites
+# less bring them back within 2 points of 54%. Four rows under each column
+# keep logic off the lowest pins.
+set halo_pin 3.888
 set halo_south 1.08
 
 set pin_file flow/hsr_pipe/pins.txt
