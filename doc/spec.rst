@@ -683,7 +683,10 @@ The pipe has about 1.4 times the planned cells. The extra flops are mostly the
 command FIFO and port registers (about 1,750), the bitmap (1,024), the step
 unit's start values and lane multiples (about 1,000) and the depth control
 (about 900), and the logic cells average 0.10 um2. The outline is frozen at
-these figures before the pipe is hardened, so the top never reopens it. Each
+these figures before the pipe is hardened, so the top never reopens it. The
+scanner's second group fetch later added about 180 um2 of cells, and the
+macros' pin keep-out was narrowed from 4.32 to 3.888 um to hold the pipe at
+55.65% of its free rows. Each
 further 100 um2 of pipe cells would add 185 um2 to the pipe, about 0.8 um on h
 and 1.6 um on the unit's height.
 
@@ -1059,19 +1062,21 @@ clocks, so it is an estimate.
      - Measured, or the run that will give it
    * - Pipe cells and flops
      - 26,000, about 2,900
-     - 35,886 and 5,068 (pipe synthesis); 35,842 at the first synthesis
+     - 37,171 and 5,122 (sign-off of ``pipe_route_8``, 8ee372b); 35,842 at
+       the first synthesis
    * - Top cells and flops
      - 16,000, about 7,100
      - 18,990 and 6,407 (top synthesis)
    * - Pipe outline, frozen
      - 117.828 x 109.200 um
-     - 54.73% utilization (pipe placement)
+     - 55.65% utilization (CI floorplan check of 5325e54)
    * - Unit outline
      - 2:1
      - 507.06 x 253.53 um (top floorplan)
    * - Utilization at start
      - 54% at both levels
-     - 54.73% pipe, 54.75% top (floorplan checks on the placed databases)
+     - 55.65% pipe (5325e54), 54.75% top (floorplan checks on the placed
+       databases)
    * - Strip track use at the worst cut
      - 62%
      - the top's global route overflow, still open
@@ -1081,7 +1086,7 @@ clocks, so it is an estimate.
        tile of 8
    * - Pipe chain lengths
      - within 1%
-     - 1,265, 1,265, 1,265 and 1,266 flops (pipe scan stitch)
+     - 1,274 to 1,275 flops (pipe scan stitch of 5325e54)
    * - Unit chain lengths
      - about 1,470 a unit chain, within 1%
      - the project's chain script, still open

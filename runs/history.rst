@@ -9,6 +9,19 @@ every slack and power figure here is an estimate.
 By run
 ------
 
+``pipe_route_7`` to ``pipe_route_11``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The scanner pairs visible indices across its 64-index groups, with the
+  bench's ``scan_pairs`` and ``scan_groups`` tests, and the pipe was laid
+  out again (*Pipe clock tree and routing*, section Scanner pairing across
+  the 64-index groups).
+* ``pipe_route_11`` (5325e54): setup +56.7 ps and hold +5.1 ps at sign-off, IR drop 0.31%, sign-off FAIL on slew alone (13 scan-enable pins of the scanner's bitmap, 327.6 ps against 320 ps at SS).
+* The top was not laid out on the new pipe, so ``top_route_17``'s figures
+  are of the old scanner.
+* At 5325e54, ``make ci`` gave ``ci: 8 passed, 0 failed`` from a clean clone
+  with an empty HOME.
+
 ``top_route_11`` to ``top_route_14``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

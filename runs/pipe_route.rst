@@ -422,6 +422,113 @@ as ``pipe_route_5``'s (late at SS 227.8 to 274.6 ps, early at FF 120.5 to
 ``pipe_route_5`` (setup +56.1 ps, hold +9.1 ps, 5,489.6 um2 of cells,
 19.693 mW); the scan and reset simulations were not run on it.
 
+Scanner pairing across the 64-index groups
+------------------------------------------
+
+The scanner used to pair visible indices only inside one 64-index group, so
+a group with an odd number of visible indices ended in a one-index entry and
+the cycle that loaded the next group sent nothing. It now keeps two group
+words, the current one and the next, and offers the two lowest pending groups
+every clock, so every entry but a tile's last carries two indices and the
+entries follow on consecutive cycles. That takes a second 16-way read of the
+bitmap and a second word's logic, and the pipe was laid out again four times.
+Each run is ``make pipe-final pipe-views THREADS=14`` in a clean clone with an
+empty build folder, ``pipe_route_10`` from ``pipe_route_8``'s placement.
+
+``pipe_route_7`` (f92f219) closed at +43.3 ps on the flow's final
+extraction, against +58.1 ps for ``pipe_route_6``, with the scanner's window
+as the worst path::
+
+  u_scanner.work[31]$_DFFE_PP_ -> u_scanner.next_word[3]$_DFFE_PP_   43.3 ps
+    work[31]/QN (SDFHx1, fanout 14)               122.7 ps
+    ten levels of prefix and OR to the window's choice   ~520 ps
+    choice fanned out to the 136 word flops        ~250 ps
+
+Synthesized alone with the flow's Yosys and ABC script on the SS libraries,
+without wires, the scanner's worst register path had 297 ps of slack at
+1 GHz, against 318 ps before the change (``read_addr`` to ``read_mask``,
+unchanged) and 376 ps on the old window. A tree of saturating counts now
+says whether the work and next words hold two and three or more indices, and
+the first, second and remaining bits come from the two prefixes as before
+(8ee372b): alone 332 ps of slack and 13,183 cells, against 13,502 for
+f92f219 and 11,682 before the change.
+
+``pipe_route_8`` (8ee372b) closed its register paths at +55.8 ps. Its
+sign-off failed on static IR drop alone::
+
+  fail drop/VDD: 0.52986 % (at most 0.4), 3.71 mV at clkbuf_regs_0_clk (68.202, 55.35)
+
+The register tree's root buffer and its first branch buffer, both BUFx24,
+stood in adjacent rows on one spot of one M5 strap. ``pipe_route_9``
+(6d2eae2, not kept) let timing repair size the scan flops, since an SDFHx1
+started the worst path: repair sized two cells up and the run closed at
++31.4 ps on the flow's port path below, so the change was dropped. A move of
+the port registers' clock gate beside ``cmd_valid`` (that path, +34.2 ps on
+the flow's budget) was undone by the tree builder, which put the gate back
+among its registers, and was dropped too. In ``pipe_route_10`` (47a4c9f)
+each buffer of a clock root chain stands 8 rows up its strap from the one
+before.
+``pipe_route_10`` was stopped in detailed routing when CI's floorplan check
+failed on 8d4ec99: the scanner's growth took the pipe to 56.35% of its free
+rows at global placement, outside 54 +- 2 points. The keep-out beside each
+macro's pin face (a global-placement keep-out, released before hold repair)
+went from 4.32 to 3.888 um, and ``pipe_route_11`` (5325e54) is the pipe of
+the change from an empty build folder.
+
+Its sign-off (``signoff run signoff/hsr_pipe.toml -j 8 --record``, 21
+minutes) passed 27 checks and failed electrical alone::
+
+  fail slew/func/SS: 13 pins over; worst u_scanner.bitmap[600]$_SDFF_PP0_/SE 0.3276 ns (at most 0.32)
+
+The root chains fixed the drop (0.31% at sign-off, against 0.53% in
+``pipe_route_8``), and setup came back to +56.7 ps, but hold fell to
++5.1 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - pipe_route_6 (old scanner)
+     - pipe_route_8
+     - pipe_route_11
+   * - Setup, SS (ps)
+     - +56.1
+     - +55.8
+     - +56.7
+   * - Hold, FF (ps)
+     - +9.1
+     - +7.9
+     - +5.1
+   * - Synthesized cells
+     - 35,878
+     - 37,171
+     - 37,171
+   * - Cell area (um2)
+     - 5,489.6
+     - 5,655.8
+     - 5,646.6
+   * - Static IR drop, VDD
+     - 0.32%
+     - 0.53% (FAIL)
+     - 0.31%
+   * - Power (mW)
+     - 19.69
+     - 19.70
+     - 19.67
+   * - Verdict
+     - PASS
+     - FAIL: ir
+     - FAIL: electrical (slew)
+
+Synthesis to the views took 41 minutes at 14 threads beside a CI run
+(detailed route 20). Two top runs were started on the views of
+``pipe_route_7`` and ``pipe_route_8`` and stopped in global route when the
+pipe changed under them. No figure of theirs is kept.
+
+Not yet done: the slew on the scan-enable tree (7.6 ps over the limit on the
+extraction, after the flow's repair on global routes), the hold margin,
+and the top on the new pipe.
+
 Checks
 ------
 

@@ -345,6 +345,46 @@ only data paths.
      - 0
      - 0 router markers
      - 107,692 (design area, 86%)
+   * - `pipe_route_7 <pipe_route.rst>`_
+     - f92f219, clean clone, 14 threads
+     - hsr_pipe
+     - GDS and views
+     - +43.3 (final stage)
+     - 0
+     - +8.6 (final stage)
+     - 0
+     - 0 router markers
+     - 5,791 (design area less macros)
+   * - `pipe_route_8 <pipe_route.rst>`_
+     - 8ee372b, clean clone, 14 threads
+     - hsr_pipe
+     - GDS and views; sign-off FAIL on ir alone
+     - +55.8 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 5,655.8
+   * - `pipe_route_9 <pipe_route.rst>`_
+     - 6d2eae2 (not kept), from 8ee372b's synthesis
+     - hsr_pipe
+     - GDS
+     - +31.4 (final stage)
+     - 0
+     - +10.2 (final stage)
+     - 0
+     - 0 router markers
+     - not read
+   * - `pipe_route_11 <pipe_route.rst>`_
+     - 5325e54, clean clone, 14 threads
+     - hsr_pipe
+     - GDS and views; sign-off FAIL on electrical alone (slew)
+     - +56.7 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 5,646.6
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad
