@@ -32,7 +32,10 @@ if {$step eq "global"} {
     report_worst_slack -min
 
     # REPAIR ON ROUTED PARASITICS
-    repair_design
+    # Slew is repaired 10% under the limit, because extraction after the
+    # detailed route read the scan-enable tree of pipe_route_11 up to 2.4%
+    # over it (13 bitmap flops at 327.6 ps against 320 at SS).
+    repair_design -slew_margin 10
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
