@@ -460,12 +460,12 @@ sign-off failed on static IR drop alone::
 
 The register tree's root buffer and its first branch buffer, both BUFx24,
 stood in adjacent rows on one spot of one M5 strap. ``pipe_route_9``
-(6d2eae2, not kept) let timing repair size the scan flops, since an SDFHx1
+(8ee372b with a flow change not kept) let timing repair size the scan flops, since an SDFHx1
 started the worst path: repair sized two cells up and the run closed at
 +31.4 ps on the flow's port path below, so the change was dropped. A move of
 the port registers' clock gate beside ``cmd_valid`` (that path, +34.2 ps on
 the flow's budget) was undone by the tree builder, which put the gate back
-among its registers, and was dropped too. In ``pipe_route_10`` (47a4c9f)
+among its registers, and was dropped too. In ``pipe_route_10`` (550c36b)
 each buffer of a clock root chain stands 8 rows up its strap from the one
 before.
 ``pipe_route_10`` was stopped in detailed routing when CI's floorplan check

@@ -366,7 +366,7 @@ only data paths.
      - 0
      - 5,655.8
    * - `pipe_route_9 <pipe_route.rst>`_
-     - 6d2eae2 (not kept), from 8ee372b's synthesis
+     - 8ee372b with a flow change not kept, from its own synthesis
      - hsr_pipe
      - GDS
      - +31.4 (final stage)
