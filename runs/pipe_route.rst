@@ -459,9 +459,9 @@ sign-off failed on static IR drop alone::
   fail drop/VDD: 0.52986 % (at most 0.4), 3.71 mV at clkbuf_regs_0_clk (68.202, 55.35)
 
 The register tree's root buffer and its first branch buffer, both BUFx24,
-stood in adjacent rows on one spot of one M5 strap. ``pipe_route_9``
-(8ee372b with a flow change not kept) let timing repair size the scan flops, since an SDFHx1
-started the worst path: repair sized two cells up and the run closed at
+stood in adjacent rows on one spot of one M5 strap. ``pipe_route_9`` (8ee372b
+with a flow change not kept) let timing repair size the scan flops, since an
+SDFHx1 started the worst path: repair sized two cells up and the run closed at
 +31.4 ps on the flow's port path below, so the change was dropped. A move of
 the port registers' clock gate beside ``cmd_valid`` (that path, +34.2 ps on
 the flow's budget) was undone by the tree builder, which put the gate back
