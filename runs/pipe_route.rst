@@ -525,9 +525,19 @@ Synthesis to the views took 41 minutes at 14 threads beside a CI run
 ``pipe_route_7`` and ``pipe_route_8`` and stopped in global route when the
 pipe changed under them. No figure of theirs is kept.
 
-Not yet done: the slew on the scan-enable tree (7.6 ps over the limit on the
-extraction, after the flow's repair on global routes), the hold margin,
-and the top on the new pipe.
+``pipe_route_12`` (3502629) repairs slew on the global routes 10% under the
+limit (9 nets, 18 buffers) and reran from global route on ``pipe_route_11``'s
+tree. Its sign-off (``-j 12 --record``, 18 minutes) passed every check,
+electrical included, and its verdict was FAIL only on the pending row for
+slew, which had nothing under it any more::
+
+  fail pending/*: nothing fails under the pending row hsr_pipe:electrical: remove the row
+  SIGNOFF FAIL hsr_pipe (not signed off): 27 passed; failed: electrical
+
+The row is removed. Setup is +55.8 ps and hold +4.8 ps at FF, IR drop
+0.31%, 5,651.4 um2 of cells and 19.67 mW. A run that prints SIGNOFF PASS on
+it, the hold margin (+9.1 ps before the scanner change) and the top on the
+new pipe are not done yet.
 
 Checks
 ------

@@ -385,6 +385,16 @@ only data paths.
      - 0
      - 0
      - 5,646.6
+   * - `pipe_route_12 <pipe_route.rst>`_
+     - 3502629, from pipe_route_11's tree, 14 threads
+     - hsr_pipe
+     - GDS and views; every sign-off check passes, verdict FAIL on a stale pending row
+     - +55.8 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 5,651.4
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad
