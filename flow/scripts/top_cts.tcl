@@ -539,15 +539,20 @@ puts [format "top_cts: register arrivals %.1f to %.1f ps at SS after the trim" \
     [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
 
 # PIPE BRANCH
-# Every pipe's clk pin is four buffers from the branch root: the root at the
-# middle of the four columns, one buffer midway between each pair of columns,
-# one under each column's pins and a leaf for each pipe, so each level drives
-# two equal wires. The north leaf climbs about 116 um to its pin on M7 over
-# the south pipe, which the placement estimate puts 20 to 25 ps behind a
-# south leaf of the same size. Each pipe's leaf is sized to close that gap
-# (balance_pipe_leaves), here, at global route and in the ECO. The global
-# router takes the leaves, which end on a register clock pin, for signal
-# nets, and keeps every other clock net on M6 and M7 (min_clock_layer).
+# The branch has a root at the middle of the four columns, one buffer midway
+# between each pair of columns, one under each column's pins and a leaf for
+# each pipe. The north leaf climbs about 116 um to its pin on M7 over the
+# south pipe, which the placement estimate puts 20 to 25 ps behind a south
+# leaf of the same size, and which extracted 13 to 29 ps later still than
+# on the global routes (top_route_17: 42.8 ps for the climb to u_pipe1/clk
+# against 28.0 estimated), with every north leaf already at the largest
+# size. So a north leaf hangs on the half net, one buffer above the column
+# buffer that drives its south neighbour's leaf, which takes that buffer's
+# delay off the north pipes. Each pipe's leaf is then sized against the
+# top's registers (balance_pipe_leaves), here, at global route and in the
+# ECO. The global router takes the leaves, which end on a register clock
+# pin, for signal nets, and keeps every other clock net on M6 and M7
+# (min_clock_layer).
 # The root, half and column nets, which run along the band, take a rule of
 # double width and spacing. The leaves keep the default rule: each column's
 # two leaf buffers stand beside the south pipe's clk pin, among the pipe's
@@ -590,9 +595,12 @@ foreach side {west east} columns {{0 1} {2 3}} {
         set x [lindex $column_x $column]
         add_buffer u_clk_pipe_column$column $pipe_branch_buffer $side_net $column_net $x $root_y
         lappend branch_nets $column_net
-        foreach number [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
+        set pair [list [expr {2 * $column}] [expr {2 * $column + 1}]]
+        set pair_y [lmap number $pair { lindex [centre [[$block findInst u_pipe$number] getBBox]] 1 }]
+        foreach number $pair y $pair_y {
+            set north [expr {$y > min([lindex $pair_y 0], [lindex $pair_y 1])}]
             set leaf [add_net clk_pipe$number]
-            add_buffer u_clk_pipe_leaf$number $pipe_leaf_buffer $column_net $leaf \
+            add_buffer u_clk_pipe_leaf$number $pipe_leaf_buffer [expr {$north ? $side_net : $column_net}] $leaf \
                 [expr {$x + ($number % 2 ? 0.54 : -1.62)}] $band_top
             [[$block findInst u_pipe$number] findITerm clk] connect $leaf
         }
