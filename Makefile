@@ -30,7 +30,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 export DONT_USE
 
 .PHONY: all lib pipe pipe-synth pipe-floorplan pipe-pdn pipe-global pipe-place pipe-timing pipe-views \
-	pipe-cts pipe-groute pipe-route pipe-final pipe-views-placed pipe-check ci-pipe clean-pipe
+	pipe-cts pipe-groute pipe-route pipe-eco pipe-final pipe-views-placed pipe-check ci-pipe clean-pipe
 all: pipe-views
 
 # MACRO LIBERTY
@@ -60,6 +60,7 @@ pipe-place: $(PIPE)/4_place.odb
 pipe-cts: $(PIPE)/5_cts.odb
 pipe-groute: $(PIPE)/5_1_grt.odb
 pipe-route: $(PIPE)/6_route.odb
+pipe-eco: $(PIPE)/6_eco.odb
 pipe-final: $(PIPE)/6_final.odb $(PIPE)/6_final.gds $(PIPE)/reports/6_final.png
 pipe-views: $(PIPE)/views/hsr_pipe.lef $(PIPE)/views/hsr_pipe_ss.lib $(PIPE)/views/hsr_pipe_tt.lib \
 	$(PIPE)/views/hsr_pipe_ff.lib $(PIPE)/views/hsr_pipe_chains.txt \
@@ -109,8 +110,16 @@ $(eval $(call stamp,$(PIPE)/6_route.inputs,flow/scripts/route.tcl $(PIPE_COMMON)
 $(PIPE)/6_route.odb: $(PIPE)/5_1_grt.odb $(PIPE)/6_route.inputs
 	$(PIPE_STAGE) ROUTE_STEP=detailed $(OPENROAD) -log $(PIPE)/logs/6_route.log flow/scripts/route.tcl
 
-$(eval $(call stamp,$(PIPE)/6_final.inputs,flow/scripts/final.tcl $(PIPE_SDC) $(PIPE_COMMON)))
-$(PIPE)/6_final.odb: $(PIPE)/6_route.odb $(PIPE)/6_final.inputs
+# The ECO extracts in a session of its own, since extraction drops the
+# router's patches from the database, and routes only the nets it changed.
+$(eval $(call stamp,$(PIPE)/6_eco.inputs,flow/scripts/top_extract.tcl flow/scripts/eco.tcl \
+	flow/scripts/eco_procs.tcl flow/scripts/top_droute.tcl $(PIPE_SDC) $(PIPE_COMMON)))
+$(PIPE)/6_eco.odb: $(PIPE)/6_route.odb $(PIPE)/6_eco.inputs
+	TOP_DB=$< TOP_SPEF=$(PIPE)/6_route.spef $(OPENROAD) -log $(PIPE)/logs/6_extract.log flow/scripts/top_extract.tcl
+	$(PIPE_STAGE) ECO_SPEF=$(PIPE)/6_route.spef $(OPENROAD) -log $(PIPE)/logs/6_eco.log flow/scripts/eco.tcl
+
+$(eval $(call stamp,$(PIPE)/6_final.inputs,flow/scripts/final.tcl flow/scripts/eco_procs.tcl $(PIPE_SDC) $(PIPE_COMMON)))
+$(PIPE)/6_final.odb: $(PIPE)/6_eco.odb $(PIPE)/6_final.inputs
 	$(PIPE_STAGE) $(OPENROAD) -log $(PIPE)/logs/6_final.log flow/scripts/final.tcl
 
 # The layer file names its LEFs relative to the DEF's folder, so it is

@@ -105,7 +105,7 @@ $(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_1_groute.odb $(TOP_BUILD)/6_2_route.i
 
 # The last setup and hold misses are repaired on the routed wires' own
 # extraction, and only the nets that the repair touched are routed again.
-$(eval $(call stamp,$(TOP_BUILD)/6_3_eco.inputs,flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_droute.tcl $(TOP_LATE_LIBS)))
+$(eval $(call stamp,$(TOP_BUILD)/6_3_eco.inputs,flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/eco_procs.tcl flow/scripts/top_droute.tcl $(TOP_LATE_LIBS)))
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_2_route.odb $(TOP_BUILD)/6_3_eco.inputs
 	rm -f $(TOP_REPORTS)/eco_drc_attempts.txt
 	TOP_DB=$< TOP_SPEF=$(TOP_BUILD)/6_2_route.spef \
@@ -126,7 +126,7 @@ $(TOP_BUILD)/6_4_clean.odb: $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/6_4_clean.inpu
 # pass repairs them on the cleaned database's own extraction, with four
 # bounded rounds of routing and then a cleanup pass (top_eco2_try: 160 nets
 # routed again, 1,984, 139, 133 and 0 markers, and none after the cleanup).
-$(eval $(call stamp,$(TOP_BUILD)/6_5_eco2.inputs,flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_droute.tcl $(TOP_LATE_LIBS)))
+$(eval $(call stamp,$(TOP_BUILD)/6_5_eco2.inputs,flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/eco_procs.tcl flow/scripts/top_droute.tcl $(TOP_LATE_LIBS)))
 $(TOP_BUILD)/6_5_eco2.odb: $(TOP_BUILD)/6_4_clean.odb $(TOP_BUILD)/6_5_eco2.inputs
 	rm -f $(TOP_REPORTS)/eco2_drc_attempts.txt
 	TOP_DB=$< TOP_SPEF=$(TOP_BUILD)/6_4_clean.spef \

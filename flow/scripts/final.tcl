@@ -1,11 +1,12 @@
 set lib_corners {SS FF}
 source flow/scripts/libraries.tcl
 source $::env(SETTINGS)
+source flow/scripts/eco_procs.tcl
 set build $::env(BUILD_DIR)
 set design $::env(LEVEL)
 set reports $build/reports
 
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc flow/sdc/${design}_flow.sdc
@@ -39,45 +40,8 @@ foreach corner $lib_corners {
 # SETUP RECOVERY
 # Each logic cell on a path under the target takes its SLVT twin, which has
 # the same footprint and pins, so the wiring and the parasitics stand.
-proc clocked {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 1
-        }
-    }
-    return 0
-}
-
 set block [ord::get_db_block]
-set swaps [dict create]
-puts [format "setup before recovery: %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
-for {set round 1} {$round <= $recovery_rounds} {incr round} {
-    set count 0
-    foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
-                          -slack_max $recovery_setup_slack] {
-        foreach pin [[$path_end path] pins] {
-            if {[$pin is_top_level_port]} {
-                continue
-            }
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            set master [[$inst getMaster] getName]
-            if {[dict exists $swaps [$inst getName]] || [clocked $inst]
-                || ![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]
-                || [regexp {^(DFF|SDF|ICG|DLL|DHL)} $base]} {
-                continue
-            }
-            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
-            dict set swaps [$inst getName] ${base}_ASAP7_75t_SL
-            incr count
-        }
-    }
-    puts [format "setup recovery round %d: %d cells to SLVT, setup %.1f ps" $round $count \
-        [expr {[sta::worst_slack_cmd max] * 1e12}]]
-    if {!$count} {
-        break
-    }
-}
+set swaps [swap_to_slvt $recovery_setup_slack $recovery_rounds final]
 
 # The swaps are made again on the written database, which keeps the
 # patches, and its DEF is written anew for the GDS.

@@ -1,6 +1,7 @@
 read_db $::env(TOP_DB)
 source [file dirname [info script]]/top_libs.tcl
 source [file dirname [info script]]/top_droute.tcl
+source [file dirname [info script]]/eco_procs.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -39,26 +40,8 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# Each net's pins, their cells and places, to find the nets that the repair
-# touches.
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
-    }
-    return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set before [$net getName] [net_pins $net]
-    }
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set before [net_snapshot $block]
+set masters [master_snapshot $block]
 
 # PIPE LEAF BALANCE
 # The pipes' branch runs on M6 and M7 under a rule of its own, so its delay
@@ -125,35 +108,8 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hsr_pipe" *] -
     }
 }
 
-# Cells that the repair left as they were are locked while the new and
-# resized ones are legalized, so that their neighbours keep their wires.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins changed or moved lose their wires and are routed again.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
+legalize_new_cells $block $masters
+set rerouted [unroute_changed_nets $block $before]
 
 if {[llength $wide_nets]} {
     create_ndr -name pipe_input_wide -width {M3:M7 *2} -spacing {M3:M7 *2}
