@@ -1,20 +1,22 @@
 HSR unit known weaknesses and listed misses
 ===========================================
 
-The unit is not signed off. The pipe of the pairing scanner passed every
-sign-off check in ``pipe_route_12`` but has no run that prints SIGNOFF PASS,
-and the top misses the items below, each of which stands in
-``signoff/pending`` with its figure.
+The unit is not signed off. The pipe of the pairing scanner is signed off
+(``pipe_route_13``, SIGNOFF PASS); the top misses the items below, each of
+which stands in ``signoff/pending`` with its figure.
 Timing and power rest on the typical-only SRAM view, so every slack and power
 figure here is an estimate. The run that gave each figure is named with it.
 
 Listed misses
 -------------
 
-* The pipe of the pairing scanner (``pipe_route_12``, 3502629) holds +4.8 ps
-  at FF, against +9.1 ps before the scanner change, and its synthesized
-  cells are 37,171 against 35,878. Its sign-off verdict was FAIL only on a
-  pending row with nothing under it, since removed.
+* The pipe of the pairing scanner (``pipe_route_13``, 7b85016) has more
+  cells than the pipe of the old scanner: 37,171 synthesized against
+  35,878, 41,787 placed against 40,384, and 5,661.7 um2 against 5,490 um2.
+  The second group fetch and word accounts for the synthesized growth, and
+  141 of the placed cells are the routed ECO's hold buffers, which took hold
+  at FF from +4.8 ps (``pipe_route_12``) to +11.3 ps (+9.1 ps before the
+  change).
 * The top has not been laid out on that pipe. Every top figure below is of
   the pipe with the old scanner.
 

@@ -9,6 +9,15 @@ every slack and power figure here is an estimate.
 By run
 ------
 
+``pipe_route_13``
+~~~~~~~~~~~~~~~~~
+
+* A routed-database ECO stage repairs the pipe's hold to 14 ps and its
+  setup to 60 ps on the stage's own extraction (*Pipe clock tree and
+  routing*, section ECO on the routed pipe).
+* ``pipe_route_13`` (7b85016): SIGNOFF PASS, setup +58.0 ps, hold +11.3 ps
+  at FF, IR drop 0.31%, 41,787 placed cells.
+
 ``pipe_route_7`` to ``pipe_route_11``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -535,9 +535,66 @@ slew, which had nothing under it any more::
   SIGNOFF FAIL hsr_pipe (not signed off): 27 passed; failed: electrical
 
 The row is removed. Setup is +55.8 ps and hold +4.8 ps at FF, IR drop
-0.31%, 5,651.4 um2 of cells and 19.67 mW. A run that prints SIGNOFF PASS on
-it, the hold margin (+9.1 ps before the scanner change) and the top on the
-new pipe are not done yet.
+0.31%, 5,651.4 um2 of cells and 19.67 mW.
+
+ECO on the routed pipe
+----------------------
+
+The five worst hold paths of ``pipe_route_12`` at sign-off ran from
+``cmd_data`` inputs to the port registers (+4.8 to +6.3 ps at FF); the
+flow's final extraction read the same paths at +8.7 to +10.0 ps. The input
+budget counts from the register nearest the clock's mean arrival, and the
+flow referred it to ``u_depth_ctrl.depth_wdata[161]`` (145.7 ps at FF) where
+sign-off took ``u_cmd_input.g_entry[1].stored[240]`` (141.8 ps).
+
+A stage between the detailed route and fill (7b85016, ``6_eco``,
+flow/scripts/eco.tcl) extracts the routed database in a session of its own, swaps the logic on
+paths under 60 ps to SLVT, repairs hold to 14 ps on that extraction,
+legalizes only the new cells and routes again only the nets whose pins
+changed. ``pipe_route_13`` ran it on ``pipe_route_12``'s routed database
+(same commit for every earlier stage, 14 threads): 575 cells to SLVT (setup
+-12.4 to +61.0 ps on the flow's extraction), 142 hold endpoints under
+14 ps and 141 hold buffers (the repair's own message counts only its last
+pass, 56), 282 nets routed again in four rounds (2,827, 211, 151 and 0
+markers, 15 minutes). The final stage then read setup +57.4 ps and hold
++13.6 ps and swapped nothing more. Its sign-off::
+
+  signoff run signoff/hsr_pipe.toml -j 8 --record   (16 minutes)
+  SIGNOFF PASS hsr_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - pipe_route_6 (old scanner)
+     - pipe_route_12
+     - pipe_route_13
+   * - Setup at SS / TT / FF (ps)
+     - +56.1 / +149.6 / +203.7
+     - +55.8 / not read / not read
+     - +58.0 / +152.6 / +203.7
+   * - Hold at SS / TT / FF (ps)
+     - +17.2 / +14.8 / +9.1
+     - not read / not read / +4.8
+     - +20.6 / +18.0 / +11.3
+   * - Placed cells, cell area
+     - 40,384, 5,490 um2
+     - 41,646, 5,651.4 um2
+     - 41,787, 5,661.7 um2
+   * - Wire length, power at TT, IR drop
+     - 242,949 um, 19.69 mW, 0.32%
+     - 275,600 um, 19.67 mW, 0.31%
+     - 276,110 um, 19.68 mW, 0.31%
+   * - clk port-register skew at SS (ps)
+     - 18.8
+     - not read
+     - 13.6
+
+The worst setup path is now ``rst_n`` to ``u_depth_ctrl.segment_flags[214]``
+(+58.0 ps), the worst hold path ``cmd_data[5]`` to its port register at FF
+(+11.3 ps). The cells grew by the 141 hold buffers over ``pipe_route_12``;
+against the old scanner's pipe the second group fetch and these buffers
+add 1,403 placed cells and 3.1% of cell area.
 
 Checks
 ------
@@ -553,10 +610,11 @@ and exit status 1, which the Makefile turns into a failed target.
 Not run or unmet
 ----------------
 
-* Hold at FF is +9.1 ps in the block (``pipe_route_5``; +8.8 in
-  ``pipe_route_4``). Flat timing of ``top_eco2_try`` with ``pipe_route_5``
-  read the unit's hold at +7.5 ps at FF (``runs/top_route.rst``); which of
-  its endpoints lie inside a pipe was not read.
+* Hold at FF is +11.3 ps in the block (``pipe_route_13``). Flat timing of
+  the unit on this pipe has not been run; on the old scanner's pipe
+  (``pipe_route_5``, +9.1 ps alone) flat timing of ``top_eco2_try`` read
+  the unit's hold at +7.5 ps at FF, and which of its endpoints lie inside a
+  pipe was not read.
 * Timing through the macros rests on their typical-only view and is an
   estimate, and so are the macros' power and the IR drop.
 * DRC ran on 36 of the die's 132 windows.

@@ -395,6 +395,16 @@ only data paths.
      - 0
      - 0
      - 5,651.4
+   * - `pipe_route_13 <pipe_route.rst>`_
+     - 7b85016, from pipe_route_12's routed database, 14 threads
+     - hsr_pipe
+     - GDS and views; SIGNOFF PASS
+     - +58.0 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - 0
+     - 5,661.7
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad

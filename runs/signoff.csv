@@ -3,16 +3,16 @@ hsr_pipe,bench_workload_cycles,3078
 hsr_pipe,bench_workload_end_ns,4678
 hsr_pipe,bench_workload_prims,192
 hsr_pipe,bench_workload_start_ns,1600
-hsr_pipe,cell_area_um2,5651.41
+hsr_pipe,cell_area_um2,5661.69
 hsr_pipe,core_area_um2,12789.1
 hsr_pipe,die_area_um2,12866.8
 hsr_pipe,excepted_endpoints,144
 hsr_pipe,exceptions,12
-hsr_pipe,hold_slack_ns,0.004846
+hsr_pipe,hold_slack_ns,0.011312
 hsr_pipe,max_delays_ns,1
 hsr_pipe,period_ns,1
-hsr_pipe,power_mw,19.6693
-hsr_pipe,setup_slack_ns,0.055788
+hsr_pipe,power_mw,19.6772
+hsr_pipe,setup_slack_ns,0.05804
 hsr_pipe,synth_cells,37171
 hsr_pipe,timed_endpoints,45684
-hsr_pipe,wire_length_um,275600
+hsr_pipe,wire_length_um,276110
