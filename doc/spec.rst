@@ -819,12 +819,14 @@ and is not balanced against ``clk``.
 The pipes' branch is a fixed structure rather than a tree that the builder
 chooses. A root buffer at the middle of the four columns drives one buffer
 midway between each pair of columns, each of those drives a buffer under each
-of its two columns' ``clk`` pins, and each column buffer drives one leaf per
-pipe. Every pipe's pin is therefore four buffers from the branch root, and
-every level stands midway between the two buffers that it drives. The leaves
-stand on the strip's top row. A north leaf's wire climbs about 116 um on M7
-over the south pipe, which the placement estimate puts 20 to 25 ps behind a
-south leaf of the same size, and the leaves' sizes make up that difference.
+of its two columns' ``clk`` pins. Each column buffer drives the leaf of its
+south pipe, and each north pipe's leaf hangs on the half net above it, so a
+south pipe's pin is four buffers from the branch root and a north pipe's
+three. The leaves stand on the strip's top row. A north leaf's wire climbs
+about 116 um on M7 over the south pipe, which the placement estimate puts 20
+to 25 ps behind a south leaf of the same size; the column buffer's delay
+that the north pipes skip makes up most of that, and the leaves' sizes the
+rest.
 Each leaf takes the size that brings its pipe's flops closest to the middle
 of the top registers' arrivals at SS and FF. The size is chosen on the
 placement estimate at the tree stage, again on the global routes, and once

@@ -2,8 +2,8 @@ HSR unit known weaknesses and listed misses
 ===========================================
 
 The unit is not signed off. The pipe of the pairing scanner is signed off
-(``pipe_route_13``, SIGNOFF PASS); the top misses the items below, each of
-which stands in ``signoff/pending`` with its figure.
+(``pipe_route_13``, SIGNOFF PASS); the top (``top_route_18``) misses the
+items below, and its sign-off misses stand in ``signoff/pending``.
 Timing and power rest on the typical-only SRAM view, so every slack and power
 figure here is an estimate. The run that gave each figure is named with it.
 
@@ -17,21 +17,32 @@ Listed misses
   141 of the placed cells are the routed ECO's hold buffers, which took hold
   at FF from +4.8 ps (``pipe_route_12``) to +11.3 ps (+9.1 ps before the
   change).
-* The top has not been laid out on that pipe. Every top figure below is of
-  the pipe with the old scanner.
-
-* The top has no SIGNOFF PASS and no sign-off record. Its last full
-  sign-off (``top_route_8``) missed setup by 53.9 ps at SS on the path from
-  ``u_pipe3/scan_out[3]`` to the port ``scan_out[15]`` and signal slew on 37
-  pins, and ``top_eco2_try`` missed electrical on 2 pipe inputs.
-* Skew across the hierarchy is 104.0 ps at SS and 107.1 ps at FF on the
-  final views of ``top_route_17`` (``make skew``, limit 100 ps): top
-  registers 68.2 ps, the eight pipes' clk pins 37.1 ps, the widest pipe
-  45.5 ps at SS. The north pipes' pins come 16 to 35 ps after the south
-  ones. In ``top_route_10`` it was 108.5 and 119.5 ps.
-* Flat setup of ``top_route_17`` is +11.1 ps at SS (func, capture and
-  mbist), 3.9 ps short of the +15 ps aimed at after the final ECO; its 20
-  worst paths have not been read.
+* The top (``top_route_18``, 7b85016, on the views of ``pipe_route_13``)
+  fails sign-off on routing and drc, both from the pipe branch's rule
+  ``clock_branch``, whose double width on M6 and M7 is an even multiple of
+  the minimum: 42 M6.W.3 and 16 M7.W.3 markers where the wide nets turn or
+  land their vias, and 2 M6 spacing pairs (``clk_pipe_west`` against VSS and
+  against ``clk_pipe_root``), since sign-off holds the wide wires to the
+  LEF's spacing. Both stand in ``signoff/pending``. Every other check
+  passed, and runs/signoff.csv holds this run's figures.
+* Flat setup of ``top_route_18`` is -2.1 ps at SS in func, capture and
+  mbist (6 endpoints, TNS -8.7 ps), so ``make flat-timing`` fails: the
+  reset from ``pipe_rst_n[0]`` into ``u_pipe7``'s depth control, whose view
+  times the input against the mean edge of the eight pipes' pins. Flat hold
+  is +1.4 ps at FF (``u_pipe0``'s ``vis_data[13]`` into ``vis_data_q``).
+  In ``top_route_17`` (old scanner) they were +11.1 and +3.7 ps.
+* The top's sign-off setup is +17.3 ps at SS (``top_route_18``), against
+  +28.6 ps in ``top_route_17``. The global route's hold repair put a
+  123.5 ps delay cell on a path that it took to -45.8 ps of setup, which the
+  ECO's sizing mended to +21.4 ps; the hold repair's own setup guard did not
+  hold it back.
+* The top's placed cells are 27,961 (``top_route_18``), against 26,822 in
+  ``top_route_8``; ``top_route_17``'s count was not read.
+* Skew across the hierarchy passes in ``top_route_18``: 88.4 ps at SS and
+  81.5 ps at FF (``make skew``, limit 100 ps; top registers 83.2 ps, the
+  pipes' clk pins 16.0 ps, the widest pipe 34.3 ps at SS), against 104.0
+  and 107.1 ps in ``top_route_17``. The top registers' own spread now takes
+  most of it.
 * The ECO's detailed route stopped with DRT-1231 in ``top_route_10`` on D
   pins of two distributor flops whose nets the ECO did not change. The
   router stops when a route that starts from wires finds a net whose wire
@@ -49,29 +60,19 @@ Listed misses
   routed 239 nets in its first attempt with no stop, after two nets were
   unrouted by that guard. The whole-block route after a stop stays as a
   fallback.
-* The designed pipe clock branch routes, but its delay is not fixed by
-  design: in ``top_route_17`` the pipes' clk pins came out 13.0 to 28.8 ps
-  later at SS (15.6 to 32.1 ps at FF) on the detailed route's extraction
-  than on the global routes, against the 5 ps aimed at, the north row most.
-  The cause: the platform's estimate gives M6 11.9 ohm/um, and the
-  extraction of the branch's double-width M6 about 20 ohm/um, so the root to
-  west wire went from 19.4 to 36.4 ps and the north leaf's climb from 28.0
-  to 42.8 ps, with a 131.6 ps edge at ``u_pipe1/clk`` (87.7 ps estimated).
-  The estimate's layer resistances are not yet set from the extraction.
-* The north pipes' clk pins stay later than the south ones with every north
-  leaf at BUFx24: about 19 ps on the global routes of ``top_route_15`` and
-  ``top_route_17``, and 14 to 34 ps on ``top_route_17``'s extraction (south
-  201.7 to 203.9 ps, north 217.8 to 235.8 ps at SS). The pins' spread misses
-  the 10 ps aim; the whole spread with the pipes' flops was 90.8 ps at SS
-  and 83.1 ps at FF by the ECO's own measure, under the 100 ps limit but
-  over the 85 ps aim.
-* The ECO of ``top_route_17`` changed 239 nets (16 slew and 104 hold
-  buffers), against the aim of fewer than 50.
-* On the placement estimate the north pipes' clk pins are about 19 ps later
-  than the south ones at SS even with the weakest south leaf whose edge stays
-  within 52 ps (``top_route_12``). The estimate times the climb at the
-  single-width M7 resistance, and the branch's rule doubles the width, so
-  the routed gap is expected to be smaller, but it has not been measured.
+* The pipe clock branch's delay is not fixed by design: the pipes' clk pins
+  came out 5.4 to 20.4 ps later at SS on the detailed route's extraction
+  than on the global routes in ``top_route_18`` (13.0 to 28.8 ps in
+  ``top_route_17``), against the 5 ps aimed at. The platform's estimate
+  gives M6 11.9 ohm/um, and the extraction of the branch's double-width M6
+  read about 20 ohm/um in ``top_route_17``; the estimate's layer resistances
+  are not set from the extraction.
+* With the north leaves on the half net the pins' spread was 16.0 ps flat
+  at SS in ``top_route_18`` (37.1 ps in ``top_route_17``), still over the
+  10 ps aim.
+* The first ECO of ``top_route_18`` routed 168 nets again (8 slew and 70
+  hold buffers, 5 cells sized, 6 pipe leaves), against the aim of fewer
+  than 50 (239 in ``top_route_17``).
 * ``make signoff`` has not run end to end.
 
 Known weaknesses

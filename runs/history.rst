@@ -9,6 +9,21 @@ every slack and power figure here is an estimate.
 By run
 ------
 
+``top_route_18``
+~~~~~~~~~~~~~~~~
+
+* The top on the pairing scanner's pipe (``pipe_route_13``), with each
+  north pipe's clock leaf on the half net (*Top power grid, clock tree and
+  routing*, section Eighteenth pass).
+* Skew across the hierarchy passes for the first time: 88.4 ps at SS and
+  81.5 ps at FF (104.0 and 107.1 in ``top_route_17``).
+* Sign-off: 27 checks pass; routing and drc fail on the pipe branch rule's
+  double width on M6 and M7 (58 width and 2 spacing markers). Setup +17.3
+  ps, hold +8.1 ps, IR drop 1.79%.
+* Flat timing misses setup by 2.1 ps at SS on the reset into ``u_pipe7``;
+  flat hold +1.4 ps at FF. Scan shift, reset, BIST and SLVT checks pass on
+  the final netlists.
+
 ``pipe_route_13``
 ~~~~~~~~~~~~~~~~~
 

@@ -405,6 +405,17 @@ only data paths.
      - 0
      - 0
      - 5,661.7
+   * - `top_route_18 <top_route.rst>`_
+     - 7b85016 on pipe_route_13's views, 14 threads
+     - hsr
+     - GDS; sign-off FAIL on routing and drc (the branch rule's double
+       width); flat setup -2.1 ps; skew 88.4 ps SS, 81.5 ps FF (passes)
+     - +17.3 (sign-off), -2.1 flat
+     - 0 (sign-off), -8.7 flat
+     - +8.1 (sign-off), +1.4 flat FF
+     - 0
+     - 2 M6 spacing, 58 M6/M7 width markers
+     - 4,798.2 (cell area, 86%)
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad

@@ -2,13 +2,13 @@
 
 The HSR unit removes hidden surfaces and fetches primitive parameters for one shader cluster of a tile-based deferred GPU. Eight copies of the hardened partition `hsr_pipe` each test depth on one 32 x 32-pixel tile, eight pixels a clock, against depth and tag buffers in eight `fakeregfile_128x64` macros. The top level `hsr` hands tiles to the pipes, merges their visible lists and fetches each visible primitive's parameters over an AXI4 read master. The kit is ASAP7 at 1.0 GHz at SS (0.63 V, 100 C). Test access is full scan, memory BIST, an IEEE 1149.1 TAP and an IEEE 1687 network.
 
-<img src="runs/img/hsr_route.png" width="500" alt="The routed unit, top_route_17"> <img src="runs/img/hsr_pipe_route.png" width="220" alt="The routed pipe, pipe_route_13">
+<img src="runs/img/hsr_route.png" width="500" alt="The routed unit, top_route_18"> <img src="runs/img/hsr_pipe_route.png" width="220" alt="The routed pipe, pipe_route_13">
 
-The unit at its final stage in `top_route_17`, with the pipes of the old scanner (pipes as outlines, north-pipe inputs climbing on M7 over the south pipes, the south strip), and the routed pipe of `pipe_route_13`. Both are drawn by `flow/scripts/top_image.tcl` without the power grid.
+The unit at its final stage in `top_route_18` (pipes as outlines, north-pipe inputs climbing on M7 over the south pipes, the south strip), and the routed pipe of `pipe_route_13`. Both are drawn by `flow/scripts/top_image.tcl` without the power grid.
 
 ## Status
 
-**Not signed off, no release.** The scanner now pairs visible indices across its 64-index groups (8ee372b), so every visible-list entry but a tile's last carries two indices and entries follow on consecutive cycles. The pipe of that RTL is signed off: `pipe_route_13` (7b85016, the routed database of `pipe_route_12` through the new ECO stage, which repairs hold to 14 ps on its own extraction) printed SIGNOFF PASS with setup +58.0 ps at SS, hold +11.3 ps at FF, IR drop 0.31% and DRC clean. The top has not been laid out on this pipe yet: every top figure below is from `top_route_17`, whose pipes had the old scanner (27dcbcd), and no longer describes the design. That run reached GDS with setup +28.6 ps and hold +8.1 ps on its own extraction and passed `signoff run --only timing`, but missed the skew across the hierarchy (104.0 ps SS, 107.1 ps FF flat, limit 100), since the estimate on which the pipe clock branch is balanced underrates the north pipes' climbs. See [Runs](runs/runs.rst) and [Status history](runs/history.rst).
+**Not signed off, no release.** The scanner now pairs visible indices across its 64-index groups (8ee372b), so every visible-list entry but a tile's last carries two indices and entries follow on consecutive cycles. The pipe of that RTL is signed off: `pipe_route_13` (7b85016, the routed database of `pipe_route_12` through the new ECO stage, which repairs hold to 14 ps on its own extraction) printed SIGNOFF PASS with setup +58.0 ps at SS, hold +11.3 ps at FF, IR drop 0.31% and DRC clean. The top of that pipe, `top_route_18` (7b85016, each north pipe's clock leaf on the half net), reached GDS and is not signed off: sign-off passed 27 checks with setup +17.3 ps, hold +8.1 ps and IR drop 1.79%, and failed routing and drc on the pipe clock branch's rule, whose double width on M6 and M7 the deck forbids (58 width and 2 spacing markers, pending). The skew across the hierarchy passes at 88.4 ps SS and 81.5 ps FF (104.0 and 107.1 before); flat timing misses setup by 2.1 ps at SS on the reset into `u_pipe7`. See [Runs](runs/runs.rst) and [Status history](runs/history.rst).
 
 ## Targets and results
 
@@ -16,26 +16,26 @@ Figures rest on the typical-only SRAM view, so slack, power and IR drop are esti
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | pipe setup +58.0 ps SS, every mode; top flat +11.1 ps SS after the ECO (old scanner) | `pipe_route_13`, `top_route_17` |
-| hold | 8 ps uncertainty | pipe +11.3 ps FF; top flat +3.7 ps FF after the ECO (old scanner) | `pipe_route_13`, `top_route_17` |
-| skew | 100 ps across the hierarchy | 104.0 ps SS, 107.1 ps FF with the old scanner (top registers 68.2, pipe pins 37.1, widest pipe 45.5 at SS) | `top_route_17` |
-| cells | pipe 52,000, top 32,000 ceilings | pipe 41,787 placed (37,171 synthesized; 40,384 and 35,878 before the scanner change); top 26,822 placed | `pipe_route_13`, `top_route_8` |
+| clock | 1.0 GHz at SS | pipe setup +58.0 ps SS, every mode; top +17.3 ps at sign-off, flat -2.1 ps SS (FAIL, 6 reset endpoints in `u_pipe7`) | `pipe_route_13`, `top_route_18` |
+| hold | 8 ps uncertainty | pipe +11.3 ps FF; top +8.1 ps at sign-off, flat +1.4 ps FF | `pipe_route_13`, `top_route_18` |
+| skew | 100 ps across the hierarchy | 88.4 ps SS, 81.5 ps FF (top registers 83.2, pipe pins 16.0, widest pipe 34.3 at SS) | `top_route_18` |
+| cells | pipe 52,000, top 32,000 ceilings | pipe 41,787 placed (37,171 synthesized; 40,384 and 35,878 before the scanner change); top 27,961 placed (18,817 synthesized) | `pipe_route_13`, `top_route_18` |
 | macros, lanes | 64, 4 to 8 | 64, 8 | |
 | throughput | 128.5 cycles a full tile | 128.25 | bench `workload` |
 | outline | 2:1, channels 12 um | 507.06 x 253.53 um, channels 10.476 and 6.63 um | `top_place_2` |
-| chains | 4 a pipe, 32 unit, 1% | pipe 1,274 to 1,275; unit 1,464 to 1,465 with 32 lockups (old scanner) | `pipe_route_13`, `top_route_8` |
-| coverage, mutants | 90%; 26 of 30 | 100% lines both levels; 29 of 30 both levels | `make ci` of 5325e54 |
-| SLVT share | 25% | unit 13.51% | `top_route_8` |
-| IR drop | 3% a rail | top 1.91%; pipe 0.31% | `top_route_8`, `pipe_route_13` |
-| DRC, LVS | clean | pipe clean; top clean in `top_route_8` | `pipe_route_13` |
+| chains | 4 a pipe, 32 unit, 1% | pipe 1,274 to 1,275; unit 1,473 to 1,474 with their lockups, shift simulation clean | `pipe_route_13`, `top_route_18` |
+| coverage, mutants | 90%; 26 of 30 | 100% lines both levels; 29 of 30 both levels | sign-off of `pipe_route_13`, `top_route_18` |
+| SLVT share | 25% | unit 11.57% | `top_route_18` |
+| IR drop | 3% a rail | top 1.79%; pipe 0.31% | `top_route_18`, `pipe_route_13` |
+| DRC, LVS | clean | pipe clean; top 42 M6.W.3, 16 M7.W.3 and 2 M6 spacing markers (FAIL), LVS trace clean | `pipe_route_13`, `top_route_18` |
 
 Full figures for each run are in [Runs](runs/runs.rst) and `runs/signoff.csv`.
 
 ## Closed and open
 
-Closed: the pipe, signed off in `pipe_route_13`; RTL, model and bench at full size, passing in CI, with the scanner pairing indices across its groups and the bench's `scan_pairs` and `scan_groups` tests of it; content stamps for every stage at a pinned 14 threads.
+Closed: the pipe, signed off in `pipe_route_13`; the skew across the hierarchy (`top_route_18`); scan shift, reset and BIST simulations on both levels' final netlists (`top_route_18`); RTL, model and bench at full size, passing in CI, with the scanner pairing indices across its groups and the bench's `scan_pairs` and `scan_groups` tests of it; content stamps for every stage at a pinned 14 threads.
 
-Open, with figures in [known weaknesses](doc/weaknesses.rst): the top laid out again on the new pipe, and its full sign-off; the project's checks (scan, reset and BIST simulations, flat timing, skew) on the new final netlists; the skew across the hierarchy (104.0 ps SS, 107.1 ps FF in `top_route_17`); the flat setup margin (+11.1 ps against +15); the ECO's size (239 nets against 50); `make signoff` end to end; the release. The pipe's cells grew with the scanner's second group fetch (synthesized 35,878 to 37,171) and the routed ECO's 141 hold buffers (placed 40,384 to 41,787); its setup (+58.0 ps) and hold (+11.3 ps) margins are above the old scanner's (+56.1, +9.1).
+Open, with figures in [known weaknesses](doc/weaknesses.rst): the top's sign-off (routing and drc on the pipe branch rule's double width, whose fix is a width that is not an even multiple of the minimum, then a new top run); flat setup (-2.1 ps at SS on the reset into `u_pipe7`, against the +15 ps aimed at) and flat hold (+1.4 ps at FF); the top's setup at sign-off (+17.3 ps, against +28.6 in `top_route_17`); the ECO's size (168 nets against 50); `make signoff` end to end; the release. The pipe's cells grew with the scanner's second group fetch (synthesized 35,878 to 37,171) and the routed ECO's 141 hold buffers (placed 40,384 to 41,787); its setup (+58.0 ps) and hold (+11.3 ps) margins are above the old scanner's (+56.1, +9.1). The top's placed cells are 27,961 against 26,822 in `top_route_8`.
 
 ## Test command
 
