@@ -124,9 +124,14 @@ module hsr (
     .rst_n_sync(sync_rst_n)
   );
 
-  // One more register stage carries the reset to the pipes across the strip
-  always_ff @(posedge clk) begin
-    pipe_rst_n <= {PIPES{sync_rst_n}};
+  // One more register stage carries the reset to the pipes across the strip,
+  // one register a pipe, each placed on its way to its own pipe. The
+  // processes are kept: synthesis otherwise merges the eight equal registers
+  // into one, whose buffer tree then spans the die to the farthest pipe.
+  for (genvar p = 0; p < PIPES; p++) begin : g_pipe_reset
+    (* keep *) always_ff @(posedge clk) begin
+      pipe_rst_n[p] <= sync_rst_n;
+    end
   end
 
   // Valid and ready outputs are gated with the raw reset so that they drop in the cycle rst_n falls,

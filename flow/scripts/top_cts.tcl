@@ -608,14 +608,16 @@ foreach side {west east} columns {{0 1} {2 3}} {
 }
 puts [format "top_cts: pipe branch root at x %.1f um, column buffers at %s um" \
     $root_x [join [lmap x $column_x {format %.1f $x}] ", "]]
-# The rule widens only M6 and M7, where these nets run. Under double width
-# on M4 to M7 as well, the detailed router of top_route_15's first pass drew
-# short wide pieces on M4 and M5 in the via stacks down to the branch
-# buffers and ended each round from the tenth on with 81 Rect Only markers
-# (75 on M5, 6 on M4) on clk_pipe_root, clk_pipe_west, clk_pipe_east and
-# clk_pipe_column1, which further rounds did not clear. Double spacing
-# stays on M4 to M7.
-create_ndr -name clock_branch -width {M6:M7 *2} -spacing {M4:M7 *2}
+# The rule doubles the spacing on M4 to M7 and keeps the layers' own width.
+# The kit's rules allow a wire on M4 and above only at an odd multiple of
+# the layer's minimum width (M6.W.3 and M7.W.3), and a wire wider than the
+# minimum takes 72 nm of spacing on M6 and M7 where the rule gave 64: the
+# double width on M6 and M7 of top_route_18 left 58 width and 2 spacing
+# markers in sign-off's DRC and routing checks, and double width on M4 and
+# M5 as well had left 81 Rect Only markers in the branch's via stacks
+# (top_route_15). The extraction rules hold a single width a layer (M6 at
+# 11.9 ohm/um, as the estimate's).
+create_ndr -name clock_branch -spacing {M4:M7 *2}
 foreach net $branch_nets {
     assign_ndr -ndr clock_branch -net [$net getName]
 }

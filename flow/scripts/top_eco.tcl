@@ -91,19 +91,21 @@ repair_hold $eco_hold_margin
 # thin layer stays slow at the pin. Once extracted, u_pipe1/cmd_data[23]
 # read 344.7 ps at SS after 116 um of M3 along the die's west edge, with a
 # 41 ps edge at its driver (top_eco2_try). Each signal net whose
-# pipe input is over the slew margin takes twice the width and spacing and
-# is routed again. The rule leaves M1 and M2 at their own width and spacing:
-# with it on every layer, 42 such nets left the ECO route with 669 markers
-# after four rounds (against none for 160 nets without it), and the cells'
-# pins sit on M1 and M2.
+# pipe input is over the slew margin takes twice the spacing, for less
+# coupling, and is routed again. The layers keep their own width: the kit
+# allows only odd multiples of the minimum width on M4 and above, which
+# double width broke (the clock branch of top_route_18). The rule leaves M1
+# and M2 at their own spacing: with it on every layer, 42 such nets left the
+# ECO route with 669 markers after four rounds (against none for 160 nets
+# without it), and the cells' pins sit on M1 and M2.
 set slew_limit [expr {(1.0 - $eco_slew_margin / 100.0) * $pipe_input_slew}]
-set wide_nets {}
+set spaced_nets {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hsr_pipe" *] -filter "direction == input"] {
     if {[get_property $pin slew_max] <= $slew_limit} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $wide_nets} {
-        lappend wide_nets $net
-        puts [format "top_$stage: %s %.1f ps, net %s widened" [get_full_name $pin] \
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $spaced_nets} {
+        lappend spaced_nets $net
+        puts [format "top_$stage: %s %.1f ps, net %s spaced" [get_full_name $pin] \
             [get_property $pin slew_max] [$net getName]]
     }
 }
@@ -111,10 +113,10 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hsr_pipe" *] -
 legalize_new_cells $block $masters
 set rerouted [unroute_changed_nets $block $before]
 
-if {[llength $wide_nets]} {
-    create_ndr -name pipe_input_wide -width {M3:M7 *2} -spacing {M3:M7 *2}
-    foreach net $wide_nets {
-        assign_ndr -ndr pipe_input_wide -net [$net getName]
+if {[llength $spaced_nets]} {
+    create_ndr -name pipe_input_spaced -spacing {M3:M7 *2}
+    foreach net $spaced_nets {
+        assign_ndr -ndr pipe_input_spaced -net [$net getName]
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -124,8 +126,8 @@ if {[llength $wide_nets]} {
         $iterm disconnect
         $iterm connect $net
     }
-    incr rerouted [llength $wide_nets]
-    puts "top_$stage: [llength $wide_nets] nets into the pipes widened"
+    incr rerouted [llength $spaced_nets]
+    puts "top_$stage: [llength $spaced_nets] nets into the pipes spaced"
 }
 
 # Only the nets whose pins changed or moved are routed again, with the few
