@@ -398,7 +398,8 @@ starts nothing.
      - Reaches
    * - ``rst_n``
      - The control flops of the ``clk`` domain, through ``u_reset_sync`` and
-       then synchronously. The pipes get it registered once more. It is also the AXI ARESETn and is
+       then synchronously. The pipes get it registered once more, by one register
+       a pipe. It is also the AXI ARESETn and is
        asserted together with the fabric's reset.
    * - ``trst_n``
      - The TAP and, through ``ijtag_reset_n``, the 1687 network, asynchronously.
@@ -836,8 +837,10 @@ register tree set the pipes' mean against the top's registers, and they are
 common to all eight pipes.
 
 The branch's root, half and column nets take a rule of double spacing on M4
-to M7 and double width on M6 and M7, where they run (a wide piece on M4 or M5
-in a via stack breaks the layers' rectangles-only rule). The global router keeps every clock net that drives no
+to M7 at the layers' own width. The kit allows a wire on M4 and above only at
+an odd multiple of the layer's minimum width, so the double width that the
+rule once had on M6 and M7 broke the deck's width rule, and a wide piece on
+M4 or M5 in a via stack broke the layers' rectangles-only rule. The global router keeps every clock net that drives no
 register (the branch and the register tree's trunks) on M6 and M7. The
 leaves, which end on register clock pins (the pipes' ``clk`` pins among them),
 are routed as signals under the default rule: each column's two leaves start

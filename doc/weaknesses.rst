@@ -2,7 +2,7 @@ HSR unit known weaknesses and listed misses
 ===========================================
 
 The unit is not signed off. The pipe of the pairing scanner is signed off
-(``pipe_route_13``, SIGNOFF PASS); the top (``top_route_18``) misses the
+(``pipe_route_13``, SIGNOFF PASS); the top (``top_route_19``) misses the
 items below, and its sign-off misses stand in ``signoff/pending``.
 Timing and power rest on the typical-only SRAM view, so every slack and power
 figure here is an estimate. The run that gave each figure is named with it.
@@ -17,32 +17,41 @@ Listed misses
   141 of the placed cells are the routed ECO's hold buffers, which took hold
   at FF from +4.8 ps (``pipe_route_12``) to +11.3 ps (+9.1 ps before the
   change).
-* The top (``top_route_18``, 7b85016, on the views of ``pipe_route_13``)
-  fails sign-off on routing and drc, both from the pipe branch's rule
-  ``clock_branch``, whose double width on M6 and M7 is an even multiple of
-  the minimum: 42 M6.W.3 and 16 M7.W.3 markers where the wide nets turn or
-  land their vias, and 2 M6 spacing pairs (``clk_pipe_west`` against VSS and
-  against ``clk_pipe_root``), since sign-off holds the wide wires to the
-  LEF's spacing. Both stand in ``signoff/pending``. Every other check
-  passed, and runs/signoff.csv holds this run's figures.
-* Flat setup of ``top_route_18`` is -2.1 ps at SS in func, capture and
-  mbist (6 endpoints, TNS -8.7 ps), so ``make flat-timing`` fails: the
-  reset from ``pipe_rst_n[0]`` into ``u_pipe7``'s depth control, whose view
-  times the input against the mean edge of the eight pipes' pins. Flat hold
-  is +1.4 ps at FF (``u_pipe0``'s ``vis_data[13]`` into ``vis_data_q``).
-  In ``top_route_17`` (old scanner) they were +11.1 and +3.7 ps.
-* The top's sign-off setup is +17.3 ps at SS (``top_route_18``), against
-  +28.6 ps in ``top_route_17``. The global route's hold repair put a
-  123.5 ps delay cell on a path that it took to -45.8 ps of setup, which the
-  ECO's sizing mended to +21.4 ps; the hold repair's own setup guard did not
-  hold it back.
-* The top's placed cells are 27,961 (``top_route_18``), against 26,822 in
-  ``top_route_8``; ``top_route_17``'s count was not read.
-* Skew across the hierarchy passes in ``top_route_18``: 88.4 ps at SS and
-  81.5 ps at FF (``make skew``, limit 100 ps; top registers 83.2 ps, the
-  pipes' clk pins 16.0 ps, the widest pipe 34.3 ps at SS), against 104.0
-  and 107.1 ps in ``top_route_17``. The top registers' own spread now takes
-  most of it.
+* The top (``top_route_19``, 503d61b, on the views of ``pipe_route_13``)
+  fails sign-off on rtl: the check did not prove ``axi_arlen[4]`` and 14
+  lockup latches (7 of them unmatched) against the RTL, and wrote no
+  counterexample. The lockups take their segments' gated clocks from the
+  scan stitch, as in ``top_route_18``, where the same check passed. The
+  cause is not found; the row stands in ``signoff/pending``. Its levels
+  check failed because the pipe's sign-off was older than the top's RTL
+  file, which is among the pipe's files; the pipe's sign-off, run again
+  on the same layout, passed, and levels then passed in a run of its own.
+  The top's full sign-off has not run since.
+* Flat hold of ``top_route_19`` is -4.3 ps at SS in every mode (one
+  endpoint, ``u_pipe2``'s ``vis_data[12]`` into ``vis_data_q[58]``), so
+  ``make flat-timing`` fails; sign-off reads the same path at +19.6 ps. The
+  pipe's SS view gives that clock-to-output arc 20 ps later than flat
+  timing does: the view is written at a clk transition of 52 ps, and the
+  top's leaf drives the pin at 28.5 ps. Flat hold at FF is +2.2 ps, flat
+  setup +19.4 ps at SS (the reset miss of ``top_route_18``, -2.1 ps, is
+  gone with one reset register a pipe).
+* The top's sign-off setup is +19.4 ps at SS (``top_route_19``), against
+  +28.6 ps in ``top_route_17``. In ``top_route_18`` the global route's hold
+  repair put a 123.5 ps delay cell on a path that it took to -45.8 ps of
+  setup, which the ECO's sizing mended; the hold repair's own setup guard
+  did not hold it back.
+* The top's IR drop is 1.89% (``top_route_19``), against 1.79% in
+  ``top_route_18``, under sign-off's 2%.
+* The top's placed cells are 27,918 (``top_route_19``), against 26,822 in
+  ``top_route_8``.
+* Skew across the hierarchy passes in ``top_route_19``: 71.1 ps at SS and
+  74.8 ps at FF (``make skew``, limit 100 ps; top registers 65.7 ps, the
+  pipes' clk pins 16.8 ps, the widest pipe 34.3 ps at SS), against 88.4 and
+  81.5 ps in ``top_route_18``.
+* The global route of ``top_route_19`` needed 49 extra rounds, dropped the
+  tree builder's rule from one register-tree trunk net (GRT-0273) and then
+  converged: four climbing nets to ``u_pipe1``'s ``cmd_data[226]`` to
+  ``[231]`` met in one gcell column over ``u_pipe0``.
 * The ECO's detailed route stopped with DRT-1231 in ``top_route_10`` on D
   pins of two distributor flops whose nets the ECO did not change. The
   router stops when a route that starts from wires finds a net whose wire
@@ -61,18 +70,15 @@ Listed misses
   unrouted by that guard. The whole-block route after a stop stays as a
   fallback.
 * The pipe clock branch's delay is not fixed by design: the pipes' clk pins
-  came out 5.4 to 20.4 ps later at SS on the detailed route's extraction
-  than on the global routes in ``top_route_18`` (13.0 to 28.8 ps in
-  ``top_route_17``), against the 5 ps aimed at. The platform's estimate
-  gives M6 11.9 ohm/um, and the extraction of the branch's double-width M6
-  read about 20 ohm/um in ``top_route_17``; the estimate's layer resistances
-  are not set from the extraction.
-* With the north leaves on the half net the pins' spread was 16.0 ps flat
-  at SS in ``top_route_18`` (37.1 ps in ``top_route_17``), still over the
-  10 ps aim.
-* The first ECO of ``top_route_18`` routed 168 nets again (8 slew and 70
-  hold buffers, 5 cells sized, 6 pipe leaves), against the aim of fewer
-  than 50 (239 in ``top_route_17``).
+  moved -7.0 to +6.3 ps at SS from the global routes to the detailed
+  route's extraction in ``top_route_19`` (+5.4 to +20.4 ps in
+  ``top_route_18``, with the double-width rule), against the 5 ps aimed at.
+  The estimate's layer resistances are not set from the extraction.
+* The pins' spread was 16.8 ps flat at SS in ``top_route_19`` (16.0 ps in
+  ``top_route_18``), still over the 10 ps aim.
+* The first ECO of ``top_route_19`` routed 247 nets again (19 slew and 101
+  hold buffers, 1 cell sized, 2 pipe leaves), against the aim of fewer
+  than 50 (168 in ``top_route_18``).
 * ``make signoff`` has not run end to end.
 
 Known weaknesses

@@ -9,6 +9,22 @@ every slack and power figure here is an estimate.
 By run
 ------
 
+``top_route_19``
+~~~~~~~~~~~~~~~~
+
+* One kept reset register a pipe, and the pipe branch's rule at the layers'
+  width with double spacing (*Top power grid, clock tree and routing*,
+  section Nineteenth pass).
+* Sign-off: routing and drc clean (the branch rule's 58 width and 2 spacing
+  markers are gone); 25 checks pass; rtl fails on points it did not prove
+  (``axi_arlen[4]`` and 14 lockup latches, pending) and levels on the pipe's
+  sign-off being older than the top's RTL. Setup +19.4 ps, hold +8.1 ps, IR
+  drop 1.89%.
+* Flat setup +19.4 ps at SS (the reset miss is gone); flat hold -4.3 ps at
+  SS on ``u_pipe2``'s ``vis_data[12]`` into ``vis_data_q[58]``, +2.2 ps at
+  FF. Skew 71.1 ps SS, 74.8 ps FF. Scan shift, reset, BIST and SLVT checks
+  pass on the final netlists.
+
 ``top_route_18``
 ~~~~~~~~~~~~~~~~
 

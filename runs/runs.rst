@@ -416,6 +416,18 @@ only data paths.
      - 0
      - 2 M6 spacing, 58 M6/M7 width markers
      - 4,798.2 (cell area, 86%)
+   * - `top_route_19 <top_route.rst>`_
+     - 503d61b on pipe_route_13's views, 14 threads
+     - hsr
+     - GDS; sign-off FAIL on rtl (points not proved) and levels (pipe run
+       older than the RTL); routing and drc clean; flat hold -4.3 ps SS;
+       skew 71.1 ps SS, 74.8 ps FF (passes)
+     - +19.4 (sign-off), +19.4 flat
+     - 0 (sign-off), 0 flat
+     - +8.1 (sign-off), -4.3 flat SS, +2.2 flat FF
+     - 0
+     - 0
+     - 4,783.3 (cell area, 86%)
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad
