@@ -152,7 +152,7 @@ pipe-timing: $(PIPE)/4_place.odb
 # VIEWS
 # One session a corner: with several corners loaded, every view gets the slow
 # clock to output.
-$(eval $(call stamp,$(PIPE)/views.inputs,flow/scripts/views.tcl $(PIPE_SDC) $(PIPE_COMMON)))
+$(eval $(call stamp,$(PIPE)/views.inputs,flow/scripts/views.tcl flow/scripts/views_min_arcs.tcl $(PIPE_SDC) $(PIPE_COMMON)))
 $(PIPE)/views/hsr_pipe_%.lib: $(PIPE)/6_final.odb $(PIPE)/views.inputs
 	mkdir -p $(@D)
 	$(PIPE_STAGE) VIEW_CORNER=$* $(OPENROAD) -log $(PIPE)/logs/views_$*.log flow/scripts/views.tcl
@@ -168,7 +168,7 @@ $(PIPE)/views/hsr_pipe_chains.txt: $(PIPE)/6_final.odb
 
 # Views of the placed pipe, for the top's placement in CI.
 PIPE_PLACED_VIEWS := $(PIPE)/views_placed
-pipe-views-placed: $(PIPE)/4_place.odb flow/scripts/views.tcl $(PIPE_SDC) $(PIPE_COMMON)
+pipe-views-placed: $(PIPE)/4_place.odb flow/scripts/views.tcl flow/scripts/views_min_arcs.tcl $(PIPE_SDC) $(PIPE_COMMON)
 	mkdir -p $(PIPE_PLACED_VIEWS)
 	for corner in ss tt ff; do \
 		$(PIPE_STAGE) VIEW_CORNER=$$corner VIEW_DB=$(PIPE)/4_place.odb VIEW_SPEF=none VIEW_DIR=$(PIPE_PLACED_VIEWS) \

@@ -136,6 +136,19 @@ if {$routed_pipe} {
     puts $handle $line
     close $handle
 }
+# Early clk-to-output arcs (flow/scripts/views_min_arcs.tcl), timed with the
+# fastest clk edge that the top gave a pipe's clk pin in top_route_19: the
+# south pipes' leaves, 28.2 to 28.7 ps at SS and 18.1 to 18.5 ps at FF (TT
+# taken between). The view's own arcs and clock tree paths above keep the
+# mean edge. This changes the session's derates and loads, so it comes last.
+source [file dirname [info script]]/views_min_arcs.tcl
+set early_transition [dict get {SS 28 TT 23 FF 18} $corner]
+if {!$routed_pipe} {
+    set early_transition 0
+}
+set early_arcs [add_early_output_arcs $view_file clk $early_transition]
+puts "views: $early_arcs outputs with an early arc from clk at a $early_transition ps edge"
+
 # The top routes nothing over the pipe below M7, so each layer that the
 # pipe uses is one obstruction over the whole block.
 if {$corner eq "SS"} {
