@@ -710,16 +710,52 @@ source [file dirname [info script]]/top_scan_order.tcl
 
 # LOCKUP LATCHES
 # Each latch moves beside the flop of its own segment that lies nearest the
-# pipe's scan_in pin, and takes that flop's clock net, so it opens half a
-# cycle after its segment's registers launch. The path into the pipe has
-# half a cycle less the pipe's insertion delay at speed, so the latch drops
-# the buffers that placement put on its output for the old place, and stays
-# close to the pin.
+# pipe's scan_in pin among those on an ungated clock, and takes that flop's
+# clock net, so it opens half a cycle after its segment's registers launch.
+# The RTL clocks every latch from clk itself: a latch behind a clock gate
+# would hold its state while the gate is off, where the RTL's latch follows
+# D, and in top_route_19 seven latches so placed failed the proof against
+# the RTL. The path into the pipe has half a cycle less the pipe's insertion
+# delay at speed, so the latch drops the buffers that placement put on its
+# output for the old place, and stays close to the pin.
+proc ungated_clock {flop} {
+    set iterm [$flop findITerm CLK]
+    for {set hops 0} {$hops < 64} {incr hops} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return 0 }
+        if {[llength [$net getBTerms]]} {
+            return [expr {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] clk] >= 0}]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return 0 }
+        set master [[$driver getInst] getMaster]
+        if {![regexp {^(BUF|INV|HB)} [$master getName]]} { return 0 }
+        set iterm [clock_input [$driver getInst]]
+        if {$iterm eq "NULL"} { return 0 }
+    }
+    return 0
+}
 set chain 0
 foreach latch $latches members $new_members {
     set pin [[$block findInst u_pipe[expr {$chain / $pipe_chains}]] findITerm "scan_in\[[expr {$chain % $pipe_chains}]\]"]
     lassign [centre [$pin getBBox]] pin_x pin_y
-    set nearest [lindex [lsort -real -index 0 [lmap flop $members {
+    set candidates {}
+    foreach flop $members {
+        if {[ungated_clock $flop]} { lappend candidates $flop }
+    }
+    if {![llength $candidates]} {
+        # No flop of the segment is on an ungated clock: any top flop that is.
+        foreach flop [$block getInsts] {
+            if {[string match SDFH* [[$flop getMaster] getName]] && [ungated_clock $flop]} {
+                lappend candidates $flop
+            }
+        }
+        puts "top_cts: chain $chain's segment has no flop on an ungated clock; [$latch getName] takes the nearest top flop's"
+    }
+    if {![llength $candidates]} {
+        error "top_cts: no top flop is on an ungated clock for [$latch getName]"
+    }
+    set nearest [lindex [lsort -real -index 0 [lmap flop $candidates {
         lassign [centre [$flop getBBox]] x y
         list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $flop
     }]] 0 1]
