@@ -94,7 +94,7 @@ module hsr_fetch (
   logic [1:0]             record_stride_code;
   logic [34:0]            record_address;
   logic [34:0]            record_offset;
-  logic [7:0]             length;
+  logic [2:0]             length;
   logic                   address_ready;
 
   // TRACKER
@@ -254,7 +254,9 @@ module hsr_fetch (
   // so no burst crosses a 4 KB boundary.
   assign record_offset = 35'({record_index, 3'd0} >> (2'd3 - record_stride_code));
   assign record_address = record_tile_address + record_offset;
-  assign length = 8'((9'd1 << record_stride_code) - 9'd1);
+  // A burst is 1, 2, 4 or 8 beats, so only ARLEN's three low bits vary; the five high bits enter
+  // the address buffer as constants, as the address's five low bits do.
+  assign length = 3'((4'd1 << record_stride_code) - 4'd1);
 
   hsr_skid_buffer #(
     .WIDTH(48),
@@ -265,7 +267,7 @@ module hsr_fetch (
     .scan_en(scan_en),
     .in_valid(record_valid && !record_empty && tracker_room),
     .in_ready(address_ready),
-    .in_data({record_address, 5'd0, length}),
+    .in_data({record_address, 5'd0, 5'd0, length}),
     .out_valid(axi_arvalid),
     .out_ready(axi_arready),
     .out_data({axi_araddr, axi_arlen})

@@ -61,6 +61,11 @@ reason = "the parameter base is 256-byte aligned and every record is a whole num
 
 [[allow]]
 what = "constant_output"
+names = ["axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "a parameter record is 1, 2, 4 or 8 beats of 32 bytes, so every burst length (ARLEN) is at most 7 and its five high bits are 0"
+
+[[allow]]
+what = "constant_output"
 names = ["axi_arid"]
 reason = "every read is issued with ID 0, so the fabric returns data in order"
 
