@@ -188,7 +188,17 @@ Inside the unit the top drives each pipe's ``clk`` pin. The pipe's views are
 timed with the mean edge of those eight pins (52, 51 and 49 ps at SS, TT and
 FF, read on ``top_route_7``), and the top's tree places its registers against
 the pipes' measured arrivals, so that the skew across the hierarchy stays
-within 100 ps.
+within 100 ps. The timing model gives each registered output one arc from
+``clk``, with the late delay, which the top's hold checks would read too. Each
+of the 29 registered outputs of the pipe's views therefore has a second arc
+from ``clk`` with the early delay and transition, measured without derates
+(the top derates the pipe's arcs itself) at the fastest edge that the top gave
+a pipe's pin in ``top_route_19`` (28, 23 and 18 ps at SS, TT and FF). Late
+analysis takes the later arc and early analysis the earlier. At SS the early
+arc of ``vis_data[12]`` is 314.1 ps at 5.76 fF against the late arc's
+336.4 ps, and with it the top read the hold path of ``top_route_19`` out of
+``u_pipe2`` at -1.6 ps, where flat timing read -4.3 ps and the late arc alone
++19.6 ps.
 
 Port timing budgets
 -------------------
@@ -411,6 +421,11 @@ back, and must leave the rest to the unit's own sign-off.
   showed this as a latest clock arrival 12.4 ps short of its own session
   (247.7 against 260.1 ps at SS), which is the 5% late derate. Chip-level
   timing applies its own derates to the unit's arcs.
+* The unit's own views (``make top-views``) carry only the timing model's
+  late arc from ``clk`` to each registered output; the early arcs of the
+  pipe's views (section Clocks) are not added to them, so chip-level hold
+  on the unit's outputs reads the late delay.
+* ``ijtag_so``, the pipe's one output on ``tck``, has only the late arc.
 * The views carry no power and no input transition limit. Power comes from the
   sign-off figures above, and the chip must hold the unit's inputs to the
   kit's 320 ps, which the SDC of each mode sets.

@@ -74,7 +74,7 @@ with their value.
    * - ``axi_arlen``
      - out
      - 8
-     - stride / 32 - 1 (0, 1, 3 or 7).
+     - stride / 32 - 1 (0, 1, 3 or 7); bits 7:3 are tied to 0.
    * - ``axi_arsize``
      - out
      - 3

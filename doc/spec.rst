@@ -464,7 +464,9 @@ so chains invert, and the shift test allows for it. The clock gates take
 * The pipe has 4 chains (``scan_in[3:0]``, ``scan_out[3:0]``) balanced to 1%.
 * The unit has 32 chains at its ports. Unit chain i runs from ``scan_in[i]``
   through a segment of top flops, the lockup latch ``u_lockup<i>`` (DLLx1,
-  clocked by that segment's branch of the tree), then chain i mod 4 of
+  on the clock leaf of the segment's flop nearest the pipe's pin among those
+  that no clock gate drives, since the RTL clocks the latch from ``clk``
+  itself), then chain i mod 4 of
   ``u_pipe<i/4>`` to ``scan_out[i]``. The top segments are sized so the 32 unit
   chains are within 1% of each other.
 

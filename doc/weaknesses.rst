@@ -1,15 +1,29 @@
 HSR unit known weaknesses and listed misses
 ===========================================
 
-The unit is not signed off. The pipe of the pairing scanner is signed off
-(``pipe_route_13``, SIGNOFF PASS); the top (``top_route_19``) misses the
-items below, and its sign-off misses stand in ``signoff/pending``.
-Timing and power rest on the typical-only SRAM view, so every slack and power
-figure here is an estimate. The run that gave each figure is named with it.
+Both levels are signed off: the pipe of the pairing scanner in
+``pipe_route_13`` (SIGNOFF PASS hsr_pipe, run again on the checkout of
+``top_route_20``) and the top in ``top_route_20`` (SIGNOFF PASS hsr, 29
+checks). The unit is not released: the project's skew check misses, as
+listed below. Timing and power rest on the typical-only SRAM view, so every
+slack and power figure here is an estimate. The run that gave each figure is
+named with it.
 
 Listed misses
 -------------
 
+* Skew across the hierarchy fails in ``top_route_20``: 110.0 ps at SS and
+  101.7 ps at FF (``make skew``, limit 100 ps), against 71.1 and 74.8 ps in
+  ``top_route_19``. All of it is among the top's own registers (454.4 to
+  564.4 ps at SS); the pipes' clk pins spread 23.2 ps. The late registers
+  hang below ``clkbuf_3_1_1_clk_regs``, a BUFx12 at one end of 16 leaves
+  that span 199 um of the south strip (75.9 fF, 81 ps slew at SS), whose far
+  leaves arrive 130 to 137 ps after it. The tree stage estimated the
+  registers within 55 ps; the spread grew at the global and detailed
+  routes. Sign-off's own clock skew figure reads 136.4 ps and its clock
+  slew 56.5 ps at TT (limit 60), up from 88.9 and 44.5 ps. The tree stage
+  does not yet place a branch buffer at the middle of its loads or split a
+  branch that spans more than about 100 um.
 * The pipe of the pairing scanner (``pipe_route_13``, 7b85016) has more
   cells than the pipe of the old scanner: 37,171 synthesized against
   35,878, 41,787 placed against 40,384, and 5,661.7 um2 against 5,490 um2.
@@ -17,41 +31,31 @@ Listed misses
   141 of the placed cells are the routed ECO's hold buffers, which took hold
   at FF from +4.8 ps (``pipe_route_12``) to +11.3 ps (+9.1 ps before the
   change).
-* The top (``top_route_19``, 503d61b, on the views of ``pipe_route_13``)
-  fails sign-off on rtl: the check did not prove ``axi_arlen[4]`` and 14
-  lockup latches (7 of them unmatched) against the RTL, and wrote no
-  counterexample. The lockups take their segments' gated clocks from the
-  scan stitch, as in ``top_route_18``, where the same check passed. The
-  cause is not found; the row stands in ``signoff/pending``. Its levels
-  check failed because the pipe's sign-off was older than the top's RTL
-  file, which is among the pipe's files; the pipe's sign-off, run again
-  on the same layout, passed, and levels then passed in a run of its own.
-  The top's full sign-off has not run since.
-* Flat hold of ``top_route_19`` is -4.3 ps at SS in every mode (one
-  endpoint, ``u_pipe2``'s ``vis_data[12]`` into ``vis_data_q[58]``), so
-  ``make flat-timing`` fails; sign-off reads the same path at +19.6 ps. The
-  pipe's SS view gives that clock-to-output arc 20 ps later than flat
-  timing does: the view is written at a clk transition of 52 ps, and the
-  top's leaf drives the pin at 28.5 ps. Flat hold at FF is +2.2 ps, flat
-  setup +19.4 ps at SS (the reset miss of ``top_route_18``, -2.1 ps, is
-  gone with one reset register a pipe).
-* The top's sign-off setup is +19.4 ps at SS (``top_route_19``), against
+* Flat hold passes in ``top_route_20`` (+10.0 ps at SS, +4.3 ps at FF) on
+  pipe views with an early arc from ``clk`` to each output. That arc is
+  timed at the fastest edge that ``top_route_19`` gave a pipe pin (28.5 ps
+  at SS); the north pipes' pins see 74 to 125 ps, so their arcs are early by
+  more than needed, and a later top that drives a pipe pin faster than
+  that edge would be read late by the view. The unit's own views (``make
+  top-views``) and the pipe's ``ijtag_so`` on ``tck`` carry only the timing
+  model's late arc.
+* The top's sign-off setup is +18.7 ps at SS (``top_route_20``), against
   +28.6 ps in ``top_route_17``. In ``top_route_18`` the global route's hold
   repair put a 123.5 ps delay cell on a path that it took to -45.8 ps of
   setup, which the ECO's sizing mended; the hold repair's own setup guard
   did not hold it back.
-* The top's IR drop is 1.89% (``top_route_19``), against 1.79% in
+* The top's IR drop is 1.90% (``top_route_20``), against 1.79% in
   ``top_route_18``, under sign-off's 2%.
-* The top's placed cells are 27,918 (``top_route_19``), against 26,822 in
+* The top's placed cells are 27,628 (``top_route_20``), against 26,822 in
   ``top_route_8``.
-* Skew across the hierarchy passes in ``top_route_19``: 71.1 ps at SS and
-  74.8 ps at FF (``make skew``, limit 100 ps; top registers 65.7 ps, the
-  pipes' clk pins 16.8 ps, the widest pipe 34.3 ps at SS), against 88.4 and
-  81.5 ps in ``top_route_18``.
+* Three scan segments (chains 6, 21 and 24 in ``top_route_20``) hold no
+  flop on an ungated clock leaf, so their lockup latches take the nearest
+  top flop's leaf, outside the segment.
 * The global route of ``top_route_19`` needed 49 extra rounds, dropped the
   tree builder's rule from one register-tree trunk net (GRT-0273) and then
   converged: four climbing nets to ``u_pipe1``'s ``cmd_data[226]`` to
-  ``[231]`` met in one gcell column over ``u_pipe0``.
+  ``[231]`` met in one gcell column over ``u_pipe0``. ``top_route_20``
+  needed 9.
 * The ECO's detailed route stopped with DRT-1231 in ``top_route_10`` on D
   pins of two distributor flops whose nets the ECO did not change. The
   router stops when a route that starts from wires finds a net whose wire
@@ -70,15 +74,16 @@ Listed misses
   unrouted by that guard. The whole-block route after a stop stays as a
   fallback.
 * The pipe clock branch's delay is not fixed by design: the pipes' clk pins
-  moved -7.0 to +6.3 ps at SS from the global routes to the detailed
-  route's extraction in ``top_route_19`` (+5.4 to +20.4 ps in
-  ``top_route_18``, with the double-width rule), against the 5 ps aimed at.
+  moved -21.9 to -2.9 ps at SS from the global routes to the detailed
+  route's extraction in ``top_route_20`` (-7.0 to +6.3 ps in
+  ``top_route_19``, +5.4 to +20.4 ps in ``top_route_18`` with the
+  double-width rule), against the 5 ps aimed at.
   The estimate's layer resistances are not set from the extraction.
-* The pins' spread was 16.8 ps flat at SS in ``top_route_19`` (16.0 ps in
-  ``top_route_18``), still over the 10 ps aim.
-* The first ECO of ``top_route_19`` routed 247 nets again (19 slew and 101
-  hold buffers, 1 cell sized, 2 pipe leaves), against the aim of fewer
-  than 50 (168 in ``top_route_18``).
+* The pins' spread was 23.2 ps flat at SS in ``top_route_20`` (16.8 ps in
+  ``top_route_19``), over the 10 ps aim.
+* The first ECO of ``top_route_20`` routed 410 nets again (29 slew and 175
+  hold buffers, 1 pipe leaf), against the aim of fewer than 50 (247 in
+  ``top_route_19``).
 * ``make signoff`` has not run end to end.
 
 Known weaknesses

@@ -9,6 +9,21 @@ every slack and power figure here is an estimate.
 By run
 ------
 
+``top_route_20``
+~~~~~~~~~~~~~~~~
+
+* The pipe's views give each output on ``clk`` an early arc beside the
+  timing model's late one; each lockup latch takes an ungated clock leaf;
+  ``axi_arlen[7:3]`` are tied low in the RTL (*Top power grid, clock tree
+  and routing*, section Twentieth pass).
+* The top is signed off: SIGNOFF PASS hsr, 29 checks, with the pipe's
+  sign-off of the same checkout (SIGNOFF PASS hsr_pipe, 28 checks). Setup
+  +18.7 ps, hold +8.3 ps at FF, IR drop 1.90%, routing and DRC clean.
+* Flat timing passes: setup +18.7 ps at SS, hold +10.0 ps at SS and +4.3 ps
+  at FF. Skew across the hierarchy fails at 110.0 ps SS and 101.7 ps FF, from
+  one branch of the top's register tree. Scan shift, reset, BIST and SLVT
+  checks pass on the final netlists.
+
 ``top_route_19``
 ~~~~~~~~~~~~~~~~
 

@@ -428,6 +428,17 @@ only data paths.
      - 0
      - 0
      - 4,783.3 (cell area, 86%)
+   * - `top_route_20 <top_route.rst>`_
+     - f6c4ac0 on pipe_route_13's layout with early-arc views, 14 threads
+     - hsr
+     - GDS; SIGNOFF PASS hsr (29 checks); flat timing passes; skew 110.0 ps
+       SS, 101.7 ps FF (fails, limit 100)
+     - +18.7 (sign-off), +18.7 flat
+     - 0 (sign-off), 0 flat
+     - +8.3 (sign-off, FF), +10.0 flat SS, +4.3 flat FF
+     - 0
+     - 0
+     - 4,780.6 (cell area, 86%)
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad
