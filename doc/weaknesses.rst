@@ -22,8 +22,11 @@ Listed misses
   registers within 55 ps; the spread grew at the global and detailed
   routes. Sign-off's own clock skew figure reads 136.4 ps and its clock
   slew 56.5 ps at TT (limit 60), up from 88.9 and 44.5 ps. The tree stage
-  does not yet place a branch buffer at the middle of its loads or split a
-  branch that spans more than about 100 um.
+  now moves a branch buffer whose loads span more than 120 um to the middle
+  of their box; on the same placement (``top_groute_21``) that took the top
+  registers' late end at global route from +55.3 to +39.6 ps of their mean
+  at SS, but it has not been routed, extracted or signed off, and the
+  signed-off layout is ``top_route_20``'s.
 * The pipe of the pairing scanner (``pipe_route_13``, 7b85016) has more
   cells than the pipe of the old scanner: 37,171 synthesized against
   35,878, 41,787 placed against 40,384, and 5,661.7 um2 against 5,490 um2.

@@ -439,6 +439,17 @@ only data paths.
      - 0
      - 0
      - 4,780.6 (cell area, 86%)
+   * - `top_groute_21 <top_route.rst>`_
+     - f6c4ac0 with long register-tree branches centred, 14 threads
+     - hsr
+     - global route; top registers -21.8 to +39.6 ps of their mean at SS
+       (+55.3 in top_route_20)
+     - +25.9
+     - 0
+     - +4.0
+     - 0
+     - not run
+     - not read
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad

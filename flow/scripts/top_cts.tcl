@@ -237,6 +237,49 @@ set ::leaf_split_count 0
 set leaf_buffers [split_leaves $leaf_slew_limit]
 puts "top_cts: $leaf_buffers leaf buffers added"
 
+# LONG BRANCHES
+# A tree buffer that drives other clock buffers can sit at one end of its
+# loads: in top_route_20 clkbuf_3_1_1_clk_regs, at x = 99.8 um, drove 16
+# leaves from 39.9 to 238.5 um, and its far leaves arrived 130 to 137 ps
+# after it on the routed wires, where the placement estimate had them within
+# the tree's window. A branch buffer whose loads span more than 120 um moves
+# to the middle of its loads' box, which halves its longest reach; the
+# register tree balance and trim that follow time it there. On the same
+# placement (top_groute_21) that took the top registers' late end at global
+# route from +55.3 to +39.6 ps of their mean at SS.
+proc centre_branches {limit} {
+    global block
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^clkbuf_\d+_\d+_\d+_clk_regs$} [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [centre [[$iterm getInst] getBBox]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] < 2} continue
+        set x_min [tcl::mathfunc::min {*}$xs]
+        set x_max [tcl::mathfunc::max {*}$xs]
+        if {$x_max - $x_min <= $limit} continue
+        set x [expr {($x_min + $x_max) / 2.0}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+        puts [format "top_cts: %s moves to (%.1f, %.1f) um, the middle of loads over %.1f um" \
+            [$inst getName] $x $y [expr {$x_max - $x_min}]]
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
+}
+set centred [centre_branches 120]
+detailed_placement
+puts "top_cts: $centred branch buffers centred on their loads"
+
 # REGISTER TREE BALANCE
 # The tree builder leaves the branches behind the clock gates up to about
 # 110 ps later than the free registers at SS. Delay buffers go in ahead of
