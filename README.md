@@ -8,7 +8,7 @@ The unit at its final stage in `top_route_20` (pipes as outlines, north-pipe inp
 
 ## Status
 
-**Both levels signed off; skew across the hierarchy misses; no release.** The scanner pairs visible indices across its 64-index groups (8ee372b), so every visible-list entry but a tile's last carries two indices and entries follow on consecutive cycles. The pipe of that RTL, `pipe_route_13` (7b85016), printed SIGNOFF PASS with setup +58.0 ps at SS, hold +11.3 ps at FF, IR drop 0.31% and DRC clean, and passed again on the checkout of the top's run. The top, `top_route_20` (f6c4ac0: pipe views with an early clock-to-output arc beside the timing model's late one, each scan lockup latch on an ungated clock leaf, `axi_arlen[7:3]` tied low in the RTL), printed **SIGNOFF PASS hsr** (29 checks) with setup +18.7 ps, hold +8.3 ps at FF, IR drop 1.90%, routing and DRC clean. Flat timing of both levels passes (setup +18.7 ps at SS, hold +10.0 ps at SS and +4.3 ps at FF). The project's skew check fails: 110.0 ps at SS and 101.7 ps at FF across the hierarchy (limit 100), from one branch of the top's register tree whose buffer drove 16 leaves over 199 um from one end. The tree stage now centres such a branch buffer on its loads (committed after the signed-off run; judged at global route in `top_groute_21`, where the top registers' late end fell from +55.3 to +39.6 ps of their mean at SS), and has not yet been taken to GDS. Figures are from the runs of f6c4ac0; the top's sign-off ran with the rtl row taken out of `signoff/pending`, as committed after it. See [Runs](runs/runs.rst) and [Status history](runs/history.rst).
+**Not signed off: both levels print SIGNOFF PASS, but the project's skew check fails, so the design is not signed off (`signoff/pending` lists the miss); no release.** The scanner pairs visible indices across its 64-index groups (8ee372b), so every visible-list entry but a tile's last carries two indices and entries follow on consecutive cycles. The pipe of that RTL, `pipe_route_13` (7b85016), printed SIGNOFF PASS with setup +58.0 ps at SS, hold +11.3 ps at FF, IR drop 0.31% and DRC clean, and passed again on the checkout of the top's run. The top, `top_route_20` (f6c4ac0: pipe views with an early clock-to-output arc beside the timing model's late one, each scan lockup latch on an ungated clock leaf, `axi_arlen[7:3]` tied low in the RTL), printed **SIGNOFF PASS hsr** (29 checks) with setup +18.7 ps, hold +8.3 ps at FF, IR drop 1.90%, routing and DRC clean. Flat timing of both levels passes (setup +18.7 ps at SS, hold +10.0 ps at SS and +4.3 ps at FF). The project's skew check fails: 110.0 ps at SS and 101.7 ps at FF across the hierarchy (limit 100), from one branch of the top's register tree whose buffer drove 16 leaves over 199 um from one end. The tree stage now moves such a branch buffer to the middle of its loads (committed after the signed-off run; judged at global route in `top_groute_21`, where the top registers' late end fell from +55.3 to +39.6 ps of their mean at SS), and has not yet been taken to GDS; the last finished layout is `top_route_20` (f6c4ac0), whose figures stand here. Figures are from the runs of f6c4ac0; the top's sign-off ran with the rtl row taken out of `signoff/pending`, as committed after it. See [Runs](runs/runs.rst) and [Status history](runs/history.rst).
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ Full figures for each run are in [Runs](runs/runs.rst) and `runs/signoff.csv`.
 
 ## Closed and open
 
-Closed: the pipe, signed off in `pipe_route_13`; the top, signed off in `top_route_20` (rtl, routing, DRC, levels and timing at sign-off); flat setup and hold on both levels' final netlists (`top_route_20`); scan shift, reset and BIST simulations on both levels' final netlists (`top_route_20`); RTL, model and bench at full size, passing in CI, with the scanner pairing indices across its groups and the bench's `scan_pairs` and `scan_groups` tests of it; content stamps for every stage at a pinned 14 threads.
+Closed: the pipe's sign-off (SIGNOFF PASS) in `pipe_route_13`; the top's sign-off (SIGNOFF PASS: rtl, routing, DRC, levels and timing) in `top_route_20`; flat setup and hold on both levels' final netlists (`top_route_20`); scan shift, reset and BIST simulations on both levels' final netlists (`top_route_20`); RTL, model and bench at full size, passing in CI, with the scanner pairing indices across its groups and the bench's `scan_pairs` and `scan_groups` tests of it; content stamps for every stage at a pinned 14 threads.
 
 Open, with figures in [known weaknesses](doc/weaknesses.rst): skew across the hierarchy (110.0 ps at SS and 101.7 ps at FF in `top_route_20`, against 71.1 and 74.8 ps in `top_route_19`: one register-tree branch spanned 199 um of the south strip; the tree stage's centring of such branches, judged at global route in `top_groute_21`, needs a run to GDS and sign-off); the ECO's size (410 nets against 50); `make signoff` end to end; the release. The pipe's cells grew with the scanner's second group fetch (synthesized 35,878 to 37,171) and the routed ECO's 141 hold buffers (placed 40,384 to 41,787). The top's IR drop is 1.90% (1.79% in `top_route_18`).
 
