@@ -238,15 +238,15 @@ set leaf_buffers [split_leaves $leaf_slew_limit]
 puts "top_cts: $leaf_buffers leaf buffers added"
 
 # LONG BRANCHES
-# A tree buffer that drives other clock buffers can sit at one end of its
-# loads: in top_route_20 clkbuf_3_1_1_clk_regs, at x = 99.8 um, drove 16
-# leaves from 39.9 to 238.5 um, and its far leaves arrived 130 to 137 ps
-# after it on the routed wires, where the placement estimate had them within
-# the tree's window. A branch buffer whose loads span more than 120 um moves
-# to the middle of its loads' box, which halves its longest reach; the
-# register tree balance and trim that follow time it there. On the same
-# placement (top_groute_21) that took the top registers' late end at global
-# route from +55.3 to +39.6 ps of their mean at SS.
+# The tree builder can leave a register-tree buffer that drives other clock
+# buffers at one end of its loads, or away from them, where it gave that
+# level of the tree two buffers in series. The far loads then hang on a long
+# wire whose routed delay the placement estimate understates, so the
+# register tree balance below cannot see the spread that routing adds. Such
+# a buffer moves to the middle of its loads' box when the loads span more
+# than the limit, or when it reaches a load over more than the limit (x plus
+# y) and the middle shortens that reach by over a sixth of the limit. The
+# register tree balance and trim that follow time it there.
 proc centre_branches {limit} {
     global block
     set moved 0
@@ -265,11 +265,22 @@ proc centre_branches {limit} {
         if {[llength $xs] < 2} continue
         set x_min [tcl::mathfunc::min {*}$xs]
         set x_max [tcl::mathfunc::max {*}$xs]
-        if {$x_max - $x_min <= $limit} continue
+        set y_min [tcl::mathfunc::min {*}$ys]
+        set y_max [tcl::mathfunc::max {*}$ys]
         set x [expr {($x_min + $x_max) / 2.0}]
-        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-        puts [format "top_cts: %s moves to (%.1f, %.1f) um, the middle of loads over %.1f um" \
-            [$inst getName] $x $y [expr {$x_max - $x_min}]]
+        set y [expr {($y_min + $y_max) / 2.0}]
+        lassign [centre [$inst getBBox]] x_now y_now
+        set reach_now 0.0
+        set reach_middle 0.0
+        foreach load_x $xs load_y $ys {
+            set reach_now [expr {max($reach_now, abs($load_x - $x_now) + abs($load_y - $y_now))}]
+            set reach_middle [expr {max($reach_middle, abs($load_x - $x) + abs($load_y - $y))}]
+        }
+        set long [expr {$x_max - $x_min > $limit}]
+        set far [expr {$reach_now > $limit && $reach_now - $reach_middle > $limit / 6.0}]
+        if {!$long && !$far} continue
+        puts [format "top_cts: %s moves from (%.1f, %.1f) to (%.1f, %.1f) um, loads over %.1f um, reach %.1f to %.1f um" \
+            [$inst getName] $x_now $y_now $x $y [expr {$x_max - $x_min}] $reach_now $reach_middle]
         $inst setLocation [dbu $x] [dbu $y]
         $inst setPlacementStatus PLACED
         incr moved
