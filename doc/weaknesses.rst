@@ -1,32 +1,31 @@
 HSR unit known weaknesses and listed misses
 ===========================================
 
-Both levels are signed off: the pipe of the pairing scanner in
-``pipe_route_13`` (SIGNOFF PASS hsr_pipe, run again on the checkout of
-``top_route_20``) and the top in ``top_route_20`` (SIGNOFF PASS hsr, 29
-checks). The unit is not released: the project's skew check misses, as
-listed below. Timing and power rest on the typical-only SRAM view, so every
-slack and power figure here is an estimate. The run that gave each figure is
-named with it.
+The design is not signed off. Both levels print SIGNOFF PASS on the layout
+of ``top_route_21`` (5e4f1ea) and its pipe, whose figures are
+``pipe_route_13``'s, but two of the project's own checks fail on their final
+netlists, as listed below. Timing and power rest on the typical-only SRAM
+view, so every slack and power figure here is an estimate. The run that
+gave each figure is named with it.
 
 Listed misses
 -------------
 
-* Skew across the hierarchy fails in ``top_route_20``: 110.0 ps at SS and
-  101.7 ps at FF (``make skew``, limit 100 ps), against 71.1 and 74.8 ps in
-  ``top_route_19``. All of it is among the top's own registers (454.4 to
-  564.4 ps at SS); the pipes' clk pins spread 23.2 ps. The late registers
-  hang below ``clkbuf_3_1_1_clk_regs``, a BUFx12 at one end of 16 leaves
-  that span 199 um of the south strip (75.9 fF, 81 ps slew at SS), whose far
-  leaves arrive 130 to 137 ps after it. The tree stage estimated the
-  registers within 55 ps; the spread grew at the global and detailed
-  routes. Sign-off's own clock skew figure reads 136.4 ps and its clock
-  slew 56.5 ps at TT (limit 60), up from 88.9 and 44.5 ps. The tree stage
-  now moves a branch buffer whose loads span more than 120 um to the middle
-  of their box; on the same placement (``top_groute_21``) that took the top
-  registers' late end at global route from +55.3 to +39.6 ps of their mean
-  at SS, but it has not been routed, extracted or signed off, and the
-  signed-off layout is ``top_route_20``'s.
+* Skew across the hierarchy fails in ``top_route_21``: 103.2 ps at SS and
+  105.1 ps at FF (``make skew``, limit 100 ps; ``top_route_20``: 110.0 and
+  101.7). The top's own registers spread 90.7 ps at SS (110.0 before), after
+  the tree stage moved three register-tree branch buffers to the middle of
+  their loads. The late end is in the north pipes ``u_pipe3`` and
+  ``u_pipe1``: the pipes' clk pins spread 34.5 ps at SS and 44.1 ps at FF.
+  Flat timing reads every pipe clk pin 13.5 to 16.7 ps later at SS than the
+  ECO's session, which balanced the pipe leaves on its own reading and set
+  three north leaves one size smaller; the cause of that difference has not
+  been found.
+* Flat hold fails at FF in ``top_route_21`` by -1.8 ps (func, shift and
+  capture; three outputs of ``u_fetch.u_dispatch``, ``disp_data[152]``,
+  ``[143]`` and ``[92]``), against the port budgets' reference register,
+  which flat timing takes from ``u_pipe5``. Sign-off's hold, with a top
+  register as the reference, passes.
 * The pipe of the pairing scanner (``pipe_route_13``, 7b85016) has more
   cells than the pipe of the old scanner: 37,171 synthesized against
   35,878, 41,787 placed against 40,384, and 5,661.7 um2 against 5,490 um2.
@@ -34,31 +33,34 @@ Listed misses
   141 of the placed cells are the routed ECO's hold buffers, which took hold
   at FF from +4.8 ps (``pipe_route_12``) to +11.3 ps (+9.1 ps before the
   change).
-* Flat hold passes in ``top_route_20`` (+10.0 ps at SS, +4.3 ps at FF) on
-  pipe views with an early arc from ``clk`` to each output. That arc is
+* Flat hold at SS passes in ``top_route_21`` (+6.6 ps; ``top_route_20``:
+  +10.0 ps at SS, +4.3 ps at FF) on pipe views with an early arc from ``clk`` to each output. That arc is
   timed at the fastest edge that ``top_route_19`` gave a pipe pin (28.5 ps
   at SS); the north pipes' pins see 74 to 125 ps, so their arcs are early by
   more than needed, and a later top that drives a pipe pin faster than
   that edge would be read late by the view. The unit's own views (``make
   top-views``) and the pipe's ``ijtag_so`` on ``tck`` carry only the timing
   model's late arc.
-* The top's sign-off setup is +18.7 ps at SS (``top_route_20``), against
+* The top's sign-off setup is +17.3 ps at SS (``top_route_21``; +18.7 ps in
+  ``top_route_20``), against
   +28.6 ps in ``top_route_17``. In ``top_route_18`` the global route's hold
   repair put a 123.5 ps delay cell on a path that it took to -45.8 ps of
   setup, which the ECO's sizing mended; the hold repair's own setup guard
   did not hold it back.
-* The top's IR drop is 1.90% (``top_route_20``), against 1.79% in
+* The top's IR drop is 1.90% (``top_route_20`` and ``top_route_21``), against 1.79% in
   ``top_route_18``, under sign-off's 2%.
-* The top's placed cells are 27,628 (``top_route_20``), against 26,822 in
+* The top's placed cells are 27,631 (``top_route_21``; 27,628 in
+  ``top_route_20``), against 26,822 in
   ``top_route_8``.
-* Three scan segments (chains 6, 21 and 24 in ``top_route_20``) hold no
+* Three scan segments (chains 6, 21 and 24 in ``top_route_20`` and
+  ``top_route_21``) hold no
   flop on an ungated clock leaf, so their lockup latches take the nearest
   top flop's leaf, outside the segment.
 * The global route of ``top_route_19`` needed 49 extra rounds, dropped the
   tree builder's rule from one register-tree trunk net (GRT-0273) and then
   converged: four climbing nets to ``u_pipe1``'s ``cmd_data[226]`` to
-  ``[231]`` met in one gcell column over ``u_pipe0``. ``top_route_20``
-  needed 9.
+  ``[231]`` met in one gcell column over ``u_pipe0``. ``top_route_20`` and
+  ``top_route_21`` needed 9.
 * The ECO's detailed route stopped with DRT-1231 in ``top_route_10`` on D
   pins of two distributor flops whose nets the ECO did not change. The
   router stops when a route that starts from wires finds a net whose wire
@@ -77,16 +79,19 @@ Listed misses
   unrouted by that guard. The whole-block route after a stop stays as a
   fallback.
 * The pipe clock branch's delay is not fixed by design: the pipes' clk pins
-  moved -21.9 to -2.9 ps at SS from the global routes to the detailed
-  route's extraction in ``top_route_20`` (-7.0 to +6.3 ps in
+  moved -21.5 to -2.7 ps at SS from the global routes to the detailed
+  route's extraction in ``top_route_21`` (-21.9 to -2.9 ps in
+  ``top_route_20``, -7.0 to +6.3 ps in
   ``top_route_19``, +5.4 to +20.4 ps in ``top_route_18`` with the
   double-width rule), against the 5 ps aimed at.
   The estimate's layer resistances are not set from the extraction.
-* The pins' spread was 23.2 ps flat at SS in ``top_route_20`` (16.8 ps in
-  ``top_route_19``), over the 10 ps aim.
-* The first ECO of ``top_route_20`` routed 410 nets again (29 slew and 175
-  hold buffers, 1 pipe leaf), against the aim of fewer than 50 (247 in
-  ``top_route_19``).
+* The pins' spread was 34.5 ps flat at SS in ``top_route_21`` (23.2 ps in
+  ``top_route_20``, 16.8 ps in ``top_route_19``), over the 10 ps aim.
+* The first ECO of ``top_route_21`` routed 478 nets again (38 slew and 199
+  hold buffers, 3 pipe leaves), against the aim of fewer than 50 (410 in
+  ``top_route_20``, 247 in ``top_route_19``). Its second ECO routed 40 nets
+  in 40 minutes, most of it in the router's set-up and first round over the
+  whole die.
 * ``make signoff`` has not run end to end.
 
 Known weaknesses

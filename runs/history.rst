@@ -9,6 +9,24 @@ every slack and power figure here is an estimate.
 By run
 ------
 
+``top_route_21``
+~~~~~~~~~~~~~~~~
+
+* The tree stage moves a register-tree branch buffer to the middle of its
+  loads when they span over 120 um or lie far from it (*Top power grid,
+  clock tree and routing*, section Twenty-first pass). The top's registers
+  spread 90.7 ps at SS, from 110.0.
+* Both levels print SIGNOFF PASS on the same checkout: hsr_pipe (28 checks,
+  ``pipe_route_13``'s figures, its pipe built again from synthesis) and hsr
+  (29 checks: setup +17.3 ps, hold +7.7 ps at FF, IR drop 1.90%, routing and
+  DRC clean; sign-off's clock skew 92.4 ps and clock slew 44.6 ps at TT).
+* Not signed off: skew across the hierarchy fails at 103.2 ps SS and 105.1
+  ps FF, now from the north pipes' clock, and flat hold fails at FF by
+  -1.8 ps on three outputs against a reference register in a pipe. Flat
+  setup +12.8 ps at SS.
+  Scan chains (32 of 1,473 to 1,474) and SLVT share pass; the scan shift,
+  reset and BIST simulations had not finished at this record.
+
 ``top_route_20``
 ~~~~~~~~~~~~~~~~
 

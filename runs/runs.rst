@@ -450,6 +450,17 @@ only data paths.
      - 0
      - not run
      - not read
+   * - `top_route_21 <top_route.rst>`_
+     - 5e4f1ea on its pipe (pipe_route_13's figures), 14 threads
+     - hsr
+     - GDS; SIGNOFF PASS hsr (29 checks); skew 103.2 ps SS, 105.1 ps
+       FF (fails, limit 100); flat hold -1.8 ps FF (fails)
+     - +17.3 (sign-off), +12.8 flat
+     - 0 (sign-off), 0 flat
+     - +7.7 (sign-off, FF), +6.6 flat SS, -1.8 flat FF
+     - 0
+     - 0
+     - 4,784.2 (cell area, 86%)
 
 Cell area counts standard cells with every flop at SDFHx1 area, taps
 included, as the floorplan's utilization does. The runs of 2f20916 and 92d86ad
